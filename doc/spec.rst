@@ -322,13 +322,13 @@ was planned before an unnoticed core reset from starting CMA on zero taps.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-=============  ======================  ===================  =====================================
-Reset          hclk cycles             clk_core cycles      Reason
-=============  ======================  ===================  =====================================
-``rst_core_n`` 3                       2                    the hclk side must sample the core's
-                                                            reset through its synchronizer
-``hresetn``    2                       0                    clears the hclk domain only
-=============  ======================  ===================  =====================================
+==============  ===========  ===============  ==================================================
+Reset           hclk cycles  clk_core cycles  Reason
+==============  ===========  ===============  ==================================================
+``rst_core_n``  3            2                the hclk side must sample the core's reset through
+                                              its synchronizer
+``hresetn``     2            0                clears the hclk domain only
+==============  ===========  ===============  ==================================================
 
 Both figures of a row apply together. With the nominal clocks the minimum of
 ``rst_core_n`` is 60 ns and that of ``hresetn`` is 40 ns.
@@ -345,3 +345,66 @@ the ``hclk`` registers. In the ``shift`` mode both clocks run at 25 MHz with
 ``scan_en`` and ``scan_mode`` high. ``scan_mode`` enables every clock gate and
 connects the flip-flops' resets straight to the reset pins, bypassing the
 reset synchronizers, so that the tester controls them.
+
+Units
+-----
+
+Each unit is one module in one file under ``rtl/``.
+
+=====================  =======  =================================================
+Module                 Level    Function
+=====================  =======  =================================================
+``merlot_pkg``         both     parameters and the configuration record
+``merlot_dce``         top      connects the units below
+``sample_input``       top      input registers of one branch at the north pins
+``feeder``             top      ring writes, delayed reads, three waiting samples
+``sram_256x32``        top      wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+``frame_sequencer``    top      shifts, sweeps, application points, tap grants
+``core_access``        top      core side of the access handshake
+``combiner``           top      six-input sum, rounding, saturation, output register
+``error_unit``         top      DD and CMA error, two stages
+``ahb_slave``          top      AHB-Lite slave, registers, hclk side of the handshake
+``tap_tile``           tile     taps, update, MAC, delay line, tap port
+``clock_gate``         both     wrapper of ``sg13g2_slgcp_1``
+``sync_2ff``           both     two-flop synchronizer
+``reset_sync``         top      reset synchronizer with the scan bypass
+=====================  =======  =================================================
+
+The SRAM wrapper ties ``A_DLY`` high, ``A_BM`` to all ones and the BIST
+inputs off.
+
+Access handshake
+~~~~~~~~~~~~~~~~
+
+The channel between ``ahb_slave`` (hclk) and ``core_access`` (clk_core)
+carries one operation at a time.
+
+===================  ========  =====  ===============================================================================
+Signal               From      Width  Description
+===================  ========  =====  ===============================================================================
+``acc_req``          hclk      1      request level, reset to 0
+``acc_op``           hclk      2      0 configuration write, 1 configuration read, 2 tap write, 3 tap read (no reset)
+``acc_tile``         hclk      3      tile of a tap access (no reset)
+``acc_tap``          hclk      5      tap of a tap access (no reset)
+``acc_rail``         hclk      1      rail of a tap access (no reset)
+``acc_wdata``        hclk      22     tap write data (no reset)
+``acc_cfg``          hclk      53     configuration record (no reset)
+``acc_clear``        hclk      2      overrun clears sent with a configuration write (no reset)
+``acc_busy``         clk_core  1      request taken and not yet released
+``acc_ack``          clk_core  1      operation carried out
+``acc_rdata``        clk_core  22     tap read data (no reset)
+``cfg_applied``      clk_core  53     the configuration in force in the core
+``core_ready``       clk_core  1      a configuration has been applied since reset
+``overrun``          clk_core  2      sticky overrun flags
+``adapt_active``     clk_core  1      adaptation enabled in the applied configuration
+``rst_core_sync_n``  clk_core  1      output of the core's reset synchronizer
+===================  ========  =====  ===============================================================================
+
+The configuration record, most significant field first, is ``adapt`` (1),
+``cma`` (1), ``phase`` (1), ``step`` (4), ``leak`` (5), ``dd_level`` (11),
+``cma_radius`` (12), ``delay0`` (9) and ``delay1`` (9).
+
+A configuration write waits for the sequencer's next application point. A
+configuration read is answered at once from ``cfg_applied``, which changes
+only under this handshake or by a core reset. A tap access waits for an edge
+at which the sequencer grants the tap port.

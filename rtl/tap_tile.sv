@@ -1,6 +1,4 @@
-module tap_tile
-  import merlot_pkg::*;
-#(
+module tap_tile #(
   parameter int TAPS = merlot_pkg::TAPS
 ) (
   input  logic        clk_core,
