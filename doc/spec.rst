@@ -26,7 +26,7 @@ Parameters
 ===========  ========  ====================================================
 Name         Value     Meaning
 ===========  ========  ====================================================
-``TAPS``     20        complex taps per tile, set in ``merlot_pkg``
+``TAPS``     18        complex taps per tile, set in ``merlot_pkg``
 ``TILES``    6         tap tiles, three per branch
 sample rate  10 MS/s   one strobe per branch every 14 ``clk_core`` cycles
 frame        28        ``clk_core`` cycles per output, two samples per branch
@@ -35,6 +35,23 @@ frame        28        ``clk_core`` cycles per output, two samples per branch
 ``TAPS`` may lie between 16 and 20 at the same frame rate. The value is held
 in one package, read by the tile and by the frame sequencer, and the top
 instantiates the tile with no parameter override.
+
+``TAPS`` was set from the first synthesis of both levels (ORFS synthesis,
+slow corner, all cells counted), against the planned 14,000 cells per tile
+and 94,000 in all:
+
+========  ===========  ==============  ===================
+``TAPS``  tile cells   top own cells   macro, six tiles
+========  ===========  ==============  ===================
+20        15,305       5,609           97,439
+19        14,783       5,609           94,307
+18        14,655       5,609           93,539
+========  ===========  ==============  ===================
+
+About 325 cells go with each tap, so the figure at 19 lies below the trend
+by the synthesis tool's run-to-run spread. ``TAPS = 18`` comes nearest the
+tile's plan and within 0.5% of the macro's, and it leaves the adaptation
+loop two spare cycles. Each branch filters 54 T/2-spaced taps.
 
 Data path
 ---------
@@ -209,8 +226,8 @@ The sequencer follows these rules, in edges of the tiles:
    adaptation enabled, until a sweep has applied it.
 
 The adaptation loop, from the last accumulate to the first tap written with
-that output's error, is therefore ``T0 - A``: 7 cycles in steady traffic at
-``TAPS = 20``, at most ``S + 2 - A <= 12`` when the pair comes late, and
+that output's error, is therefore ``T0 - A``: ``27 - TAPS`` cycles in steady
+traffic (9 at ``TAPS = 18``), at most ``S + 2 - A <= 12`` when the pair comes late, and
 exactly 12 for an update-only sweep. The limit is 12 cycles. The loop bound
 is held by an assertion in the tile.
 
@@ -222,10 +239,12 @@ with one output every 28 cycles and a loop of 7 cycles. At ``TAPS < 20`` the
 spare cycles fall before the sweep and the loop is ``27 - TAPS`` cycles.
 The latency from the capture of a pair's second strobe to ``out_valid`` is
 ``7 + 2 + TAPS + 1 + 2 = TAPS + 12`` cycles when the line is free, plus any
-wait for the shift.
+wait for the shift. After an update-only sweep the following pairs wait up to
+about 20 cycles for their shift, with outputs still 28 cycles apart, until
+a pause in the traffic lets the frames catch up.
 
 A pair that misses A+10 waits for the update-only sweep, at most until
-``A + 32`` at ``TAPS = 20``. Its second sample was complete at A+5 or later,
+``A + 12 + TAPS``, which is A+32 at the largest ``TAPS``. Its second sample was complete at A+5 or later,
 so the next sample is complete at A+19 or later and the one after at A+33 or
 later. At most three samples therefore wait in a feeder.
 

@@ -1,6 +1,6 @@
 package merlot_pkg;
 
-  localparam int TAPS = 20;
+  localparam int TAPS = 18;
   localparam int TILES = 6;
   localparam int SAMPLE_BITS = 10;
   localparam int TAP_BITS = 22;
@@ -21,16 +21,16 @@ package merlot_pkg;
     logic [8:0]  delay1;
   } cfg_t;
 
-  localparam cfg_t CFG_RESET = '{
-    adapt: 1'b0,
-    cma: 1'b0,
-    phase: 1'b0,
-    step: 4'd8,
-    leak: 5'd0,
-    dd_level: 11'd512,
-    cma_radius: 12'd256,
-    delay0: 9'd0,
-    delay1: 9'd0
+  localparam cfg_t CFG_RESET = {
+    1'b0,
+    1'b0,
+    1'b0,
+    4'd8,
+    5'd0,
+    11'd512,
+    12'd256,
+    9'd0,
+    9'd0
   };
 
   localparam logic [1:0] OP_CFG_WRITE = 2'd0;
