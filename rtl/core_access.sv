@@ -47,7 +47,7 @@ module core_access
   logic [21:0]       selected;
 
   sync_2ff #(
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_request_sync (
     .clk(clk_core),
     .rst_n(rst_n),

@@ -414,7 +414,7 @@ module merlot_dce (
   );
 
   // the sequencer keeps its own copy of the adapt bit at A+3, since the
-  // fused sweep is committed at A+4 before err_valid is seen
+  // fused sweep is committed at A+4, the edge that loads the error
   error_unit u_error (
     .clk_core(clk_core),
     .rst_n(core_reset_n),
@@ -423,8 +423,6 @@ module merlot_dce (
     .y_i(out_i),
     .y_q(out_q),
     .cfg(cfg_applied),
-    .err_valid(),
-    .err_adapt(),
     .err_i(err_i),
     .err_q(err_q)
   );
