@@ -77,7 +77,8 @@ response. A transfer is accepted when ``hsel``, ``htrans[1]`` and ``hready``
 are high.
 
 * Register reads and writes that stay in the hclk domain complete with no wait
-  state.
+  state, except a STATUS write, which takes one wait state because its data
+  decides whether it reaches the core.
 * An access that reaches the core (a configuration write, an overrun clear or
   a tap access) holds ``hreadyout`` low until the core has carried it out. A
   configuration write can wait up to one frame (28 ``clk_core`` cycles) for
@@ -85,7 +86,8 @@ are high.
 * A transfer with ``hsize`` other than 3'b010, or with ``haddr[1:0]`` not
   zero, gets an ERROR response and has no effect.
 * An access that reaches the core while the core is in reset, or during which
-  the core enters reset, gets an ERROR response. A write that gets ERROR has
+  the core enters reset, gets an ERROR response, after one or more wait
+  states. A write that gets ERROR has
   no effect on the registers.
 * Addresses that hold no register read as zero and ignore writes, with OKAY.
 
@@ -170,7 +172,9 @@ Bits   Field         Reset  Description
 Bits 1, 2 and 8 to 10 are core state seen through synchronizers, two to three
 ``hclk`` cycles late. Clearing OVERRUN0 or OVERRUN1 is an access to the core
 and completes when the core applies it, with the configuration. Clearing
-CORE_RESET alone completes at once.
+CORE_RESET alone stays in the hclk domain. When ``hresetn`` is released last
+of two overlapping resets, the hclk side never sees the core in reset and
+CORE_RESET stays clear.
 
 INFO
 ~~~~
