@@ -1,0 +1,372 @@
+# usage: CHECK_LEVEL=tap_tile|merlot_dce openroad -exit -no_init scripts/check_floorplan.tcl
+# CHECK_FLOORPLAN (database after scan replacement) and CHECK_PLACED (placed
+# database) default to build/LEVEL/3_scan.odb and build/LEVEL/5_place.odb.
+
+set failures 0
+
+proc result {name passed detail} {
+  global failures
+  if {$passed} {
+    puts [format "%-14s PASS  %s" $name $detail]
+  } else {
+    puts [format "%-14s FAIL  %s" $name $detail]
+    incr failures
+  }
+}
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc setting {text key path} {
+  if {![regexp -line "^\\s*$key\\s*=?\\s*\"?(\[A-Za-z0-9_.\]+)\"?" $text -> value]} {
+    error "$path has no $key"
+  }
+  return $value
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db] getDbuPerMicron])}]
+}
+
+proc first_of {items} {
+  if {[llength $items]} {
+    return ", first [lindex $items 0]"
+  }
+  return ""
+}
+
+# targets
+proc targets {level} {
+  if {$level eq "tap_tile"} {
+    return {
+      edges {
+        south {clk_core rst_n cmd_* err_* step* leak* tap_* psum_* scan_*}
+        west {line_in*}
+        east {line_out*}
+      }
+      utilization {0.56 0.60}
+      outline {height_max 790.0}
+      orientations {}
+    }
+  }
+  if {$level eq "merlot_dce"} {
+    return {
+      edges {
+        north {clk_core rst_core_n br0_* br1_*}
+        south {out_*}
+        west {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hreadyout hresp hrdata* scan_*}
+      }
+      utilization {0.0 0.60}
+      outline {aspect 4.0 tolerance 0.02}
+      orientations {
+        u_tile0 MY u_tile1 MY u_tile2 MY
+        u_tile3 R0 u_tile4 R0 u_tile5 R0
+        RM_IHPSG13_1P_256x32_c2_bm_bist {R0 MX MY R180}
+      }
+    }
+  }
+  error "unknown level $level"
+}
+
+proc check_utilization {path range} {
+  set database [odb::dbDatabase_create]
+  if {![file exists $path]} {
+    error "no database $path"
+  }
+  odb::read_db $database $path
+  set block [[$database getChip] getBlock]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set free [expr {[$core dx] * double([$core dy]) - $macros}]
+  set utilization [expr {$cells / $free}]
+  lassign $range low high
+  result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.3f of the free core in %s, target %.2f to %.2f" $utilization [file tail $path] $low $high]
+  odb::dbDatabase_destroy $database
+}
+
+proc check_outline {block outline} {
+  set die [$block getDieArea]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set detail [format "die %.2f x %.2f um" $width $height]
+  if {[dict exists $outline height_max]} {
+    set height_max [dict get $outline height_max]
+    result outline [expr {$height <= $height_max}] [format "%s, height at most %.0f" $detail $height_max]
+  } else {
+    set aspect [dict get $outline aspect]
+    set tolerance [dict get $outline tolerance]
+    set ratio [expr {$width / $height}]
+    result outline [expr {abs($ratio - $aspect) <= $tolerance * $aspect}] \
+      [format "%s, aspect %.3f, target %.1f +- %.0f%%" $detail $ratio $aspect [expr {$tolerance * 100}]]
+  }
+}
+
+proc check_keepout {block halo} {
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set outside {}
+  set near {}
+  set margin [expr {int($halo * [[ord::get_db] getDbuPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend outside [$inst getName]
+    }
+    foreach macro $macros {
+      if {[$box xMax] > [$macro xMin] - $margin && [$box xMin] < [$macro xMax] + $margin &&
+          [$box yMax] > [$macro yMin] - $margin && [$box yMin] < [$macro yMax] + $margin} {
+        lappend near [$inst getName]
+        break
+      }
+    }
+  }
+  result keepout [expr {![llength $outside] && ![llength $near]}] \
+    "[llength $outside] cells outside the core[first_of $outside], [llength $near] within $halo um of a macro[first_of $near]"
+}
+
+proc check_pins {block edges} {
+  set die [$block getDieArea]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set wrong {}
+  set unplaced {}
+  set unassigned {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    set expected ""
+    dict for {edge patterns} $edges {
+      foreach pattern $patterns {
+        if {$expected eq "" && [string match $pattern $name]} {
+          set expected $edge
+        }
+      }
+    }
+    if {$expected eq ""} {
+      lappend unassigned $name
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+      lappend unplaced $name
+      continue
+    }
+    foreach bpin $bpins {
+      set box [$bpin getBBox]
+      set side inside
+      if {[$box yMin] == [lindex $die_box 1]} {
+        set side south
+      } elseif {[$box yMax] == [lindex $die_box 3]} {
+        set side north
+      } elseif {[$box xMin] == [lindex $die_box 0]} {
+        set side west
+      } elseif {[$box xMax] == [lindex $die_box 2]} {
+        set side east
+      }
+      if {$side ne $expected} {
+        lappend wrong "$name on $side, not $expected"
+      }
+    }
+  }
+  result pin_sides [expr {$count > 0 && ![llength $wrong] && ![llength $unplaced] && ![llength $unassigned]}] \
+    "$count ports, [llength $wrong] on a wrong edge[first_of $wrong], [llength $unplaced] unplaced[first_of $unplaced], [llength $unassigned] without a target edge[first_of $unassigned]"
+}
+
+proc check_macros {block orientations} {
+  set die [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set problems {}
+  set boxes {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    incr count
+    set name [$inst getName]
+    set allowed ""
+    if {[dict exists $orientations $name]} {
+      set allowed [dict get $orientations $name]
+    } elseif {[dict exists $orientations [$master getName]]} {
+      set allowed [dict get $orientations [$master getName]]
+    }
+    if {$allowed eq ""} {
+      lappend problems "$name has no target orientation"
+    } elseif {[$inst getOrient] ni $allowed} {
+      lappend problems "$name in [$inst getOrient], not $allowed"
+    }
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+      lappend problems "$name is [$inst getPlacementStatus]"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend problems "$name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend problems "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [$box xMax] > [lindex $other_box 0] &&
+          [$box yMin] < [lindex $other_box 3] && [$box yMax] > [lindex $other_box 1]} {
+        lappend problems "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set expected [expr {[dict size $orientations] > 0}]
+  result macros [expr {![llength $problems] && (!$expected || $count > 0)}] \
+    "$count macros, [llength $problems] problems[first_of $problems]"
+}
+
+proc check_scan {} {
+  set plain {}
+  set flops [all_registers -edge_triggered -cells]
+  foreach cell $flops {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+      lappend plain [$inst getName]
+    }
+  }
+  result scan_flops [expr {[llength $flops] > 0 && ![llength $plain]}] \
+    "[llength $flops] flip-flops, [llength $plain] without scan[first_of $plain]"
+}
+
+proc max_layer_setting {settings path} {
+  if {[regexp -line {^\s*set max_routing_layer\s+(\S+)} $settings -> layer]} {
+    return $layer
+  }
+  if {[regexp -line {^\s*set routing_layers\s+\S+-(\S+)} $settings -> layer]} {
+    return $layer
+  }
+  error "$path sets neither max_routing_layer nor routing_layers"
+}
+
+proc halo_setting {settings path} {
+  if {[regexp -line {^\s*set macro_halo\s+([0-9.]+)} $settings -> halo]} {
+    return $halo
+  }
+  if {[regexp -line {^\s*set macro_halo_x\s+([0-9.]+)} $settings -> x] &&
+      [regexp -line {^\s*set macro_halo_y\s+([0-9.]+)} $settings -> y]} {
+    return [expr {min($x, $y)}]
+  }
+  error "$path sets no macro halo"
+}
+
+proc check_layers {block level} {
+  set limits_path signoff/$level.limits.toml
+  set settings_path flow/$level/settings.tcl
+  set limits [read_text $limits_path]
+  set settings [read_text $settings_path]
+  set top_layer [setting $limits top_layer $limits_path]
+  set supply_layer [setting $limits top_supply_layer $limits_path]
+  set max_routing [max_layer_setting $settings $settings_path]
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+  set problems {}
+  if {$max_routing ne $top_layer} {
+    lappend problems "routing up to $max_routing in the settings, limit $top_layer"
+  }
+  if {[regexp -line {^\s*set supply_pin_layer\s+(\S+)} $settings -> supply_pins] && $supply_pins ne $supply_layer} {
+    lappend problems "supply_pin_layer $supply_pins in the settings, limit $supply_layer"
+  }
+  set supply_pins 0
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$supply} {
+          incr supply_pins
+          if {[$layer getName] ne $supply_layer} {
+            lappend problems "supply pin [$bterm getName] on [$layer getName]"
+          }
+        } elseif {[$layer getRoutingLevel] > $top_level} {
+          lappend problems "pin [$bterm getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+  if {!$supply_pins} {
+    lappend problems "no supply pins"
+  }
+  result layers [expr {![llength $problems]}] \
+    "signals up to $top_layer, $supply_pins supply pin shapes on $supply_layer, [llength $problems] problems[first_of $problems]"
+}
+
+# checks
+set status [catch {
+  set level $::env(CHECK_LEVEL)
+  set target [targets $level]
+  set floorplan_db build/$level/3_scan.odb
+  set placed_db build/$level/5_place.odb
+  if {[info exists ::env(CHECK_FLOORPLAN)]} {
+    set floorplan_db $::env(CHECK_FLOORPLAN)
+  }
+  if {[info exists ::env(CHECK_PLACED)]} {
+    set placed_db $::env(CHECK_PLACED)
+  }
+  foreach path [list $floorplan_db $placed_db] {
+    if {![file exists $path]} {
+      error "no database $path"
+    }
+  }
+
+  set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+  read_liberty $kit_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_db $placed_db
+  set block [ord::get_db_block]
+  set settings [read_text flow/$level/settings.tcl]
+  set halo 0.0
+  if {$level eq "merlot_dce"} {
+    set halo [halo_setting $settings flow/$level/settings.tcl]
+  }
+
+  check_utilization $floorplan_db [dict get $target utilization]
+  check_outline $block [dict get $target outline]
+  check_keepout $block $halo
+  check_pins $block [dict get $target edges]
+  check_macros $block [dict get $target orientations]
+  check_scan
+  check_layers $block $level
+} message]
+
+if {$status} {
+  puts "error: $message"
+  puts "FAIL"
+  exit 1
+}
+if {$failures} {
+  puts "FAIL"
+  exit 1
+}
+puts "PASS"
