@@ -1,0 +1,209 @@
+Merlot-DCE floorplan
+====================
+
+The macro is a 4:1 rectangle. Six hardened tiles stand in one row above a
+strip of top-level logic along the south edge, the spine. The four SRAMs
+and the combiner form a center column between the two branches, and the
+AHB-Lite slave sits in a strip at the west edge beside its pins. Every size
+below is computed by ``flow/merlot_dce/floorplan.tcl`` from the tile's
+abstract, the SRAM's LEF and the synthesized netlist, so the figures change
+when the tile is hardened again. The values quoted are those of the current
+tile abstract (477.12 x 786.24 um).
+
+.. code-block:: text
+
+     north: br0_*  clk_core rst_core_n  br1_*
+    +------+-------+-------+-------+---------+-------+-------+-------+--+
+    | hclk | tile2 | tile1 | tile0 | SRAM b0 | tile3 | tile4 | tile5 |  |
+    | strip|  MY   |  MY   |  MY   | SRAM b1 |  R0   |  R0   |  R0   |  |
+    |      |       |       |       |combiner |       |       |       |  |
+    |      |=========== spine: partial sums, error, strobes, tap bus ==|  |
+    +------+------------------------------------------------------------+
+                               south: out_*
+
+Outline
+-------
+
+The height is the sum of the spine, the tile and a band along the north edge
+that carries the sample pins across to the center. The width of the tile row
+is fixed by the tiles, the channels and the SRAM column. The die is then made
+4:1 on whichever of the two is larger, and grown row by row until the top's
+own cells would take at most 60% of the core that the macros and their halos
+leave free.
+
+=========================  ==================================================  ==========
+Quantity                   Rule                                                Value (um)
+=========================  ==================================================  ==========
+core margin                two rows, 16 sites                                  7.56, 7.68
+spine height               rounded down to rows                                177.66
+north band                 at least 30 um, the rest of the rounded height      34.02
+height needed              margins + spine + tile + 30                         1011.36
+tile row                   6 tiles + 4 channels + 2 column gaps + SRAM         3437.76
+width needed               margins + 80 um west strip + row + 10 um east       3543.12
+die                        4 x height, height rounded up to rows               4052.16 x 1013.04
+west strip                 core width less the row and the east margin         588.96
+=========================  ==================================================  ==========
+
+The height binds, so the width that the 4:1 outline adds beyond the tile row
+falls to the west strip. The top's own logic is then far below the 60% bound:
+111,431 um2 of cells (7,461 cells after the synthesis buffers are removed)
+in 1,459,882 um2 of free core, or 7.6%. Scan replacement, port buffers and
+repair bring the placed area to about 12%.
+
+The first synthesis of the full top netlist gave 7,373 cells and
+113,571 um2 without buffers, with 1,094 flip-flops (53,600 um2 before scan
+replacement). Buffers added another 436 cells.
+
+Tile row
+--------
+
+The tiles are placed by instance name, ``u_tile2``, ``u_tile1`` and
+``u_tile0`` west of the column in orientation MY, ``u_tile3`` to ``u_tile5``
+east of it in R0, so that every tile's ``line_in`` edge faces the center.
+Their spine pins face south. Positions are computed from the tile width and
+snapped to the site grid (0.48 um) in x and to the row grid (3.78 um) in y.
+
+=====================  ==========  =========================================
+Gap                    Width (um)  Holds
+=====================  ==========  =========================================
+between tiles          19.68       the delay-line nets, rows for hold buffers
+tile to SRAM column    39.84       the feeder outputs to tiles 0 and 3
+macro halo             4.8, 7.56   no rows (x, y), from ``cut_rows``
+=====================  ==========  =========================================
+
+The channels are below the 40 um limit of the specification. Each keeps
+10.08 um of rows after the halos, so that hold buffers on the tile-to-tile
+paths can be placed between the tiles they join. Rows narrower than two
+halos are removed, because no supply stripe reaches them.
+
+Center column
+-------------
+
+The SRAMs have all their signal pins on the bottom edge in R0. Each branch's
+two macros are placed face to face, the lower one in MX and the upper one in
+R0, with the feeder channel between them. The branch is taken from the first
+part of the instance name (``u_feeder0`` or ``u_feeder1``), and branch 0 is
+placed on top. The capture register at each macro's output is placed by the
+placer in that channel, next to the pins.
+
+=====================  ===========  ==========================================
+Item                   Height (um)  Notes
+=====================  ===========  ==========================================
+SRAM                   118.78       416.64 wide, column aligned with the tile top
+feeder channel         56.70        capture registers, feeder, tie cells
+gap between pairs      26.46        routing between the branches
+below the column       257.04       combiner region
+=====================  ===========  ==========================================
+
+Placement regions
+-----------------
+
+Two inclusive regions hold the logic that must stay together. Flat synthesis
+names only the registers, so each region takes the registers that match its
+patterns and every combinational cell in their fan-in up to the next
+register. Its size is the members' area at 60% before scan replacement.
+
+========  ===============================  ================  =====================================
+Region    Members                          Size (um)         Place
+========  ===============================  ================  =====================================
+combiner  ``u_combiner``, ``u_error``,     486.72 x 257.04   under the SRAMs, on the south edge
+          ``u_sequencer``, ``u_access``
+host      ``u_ahb``, ``u_host_reset``      120.0 x 257.04    west edge, centered on the bus pins
+========  ===============================  ================  =====================================
+
+Without the combiner region the placer pulls the combiner's input registers
+toward the far tiles and stretches its adder along the spine, and the error
+unit drifts toward the configuration registers. Port, tie and repair cells
+that global placement leaves inside a region are added to it before every
+detailed placement, since the detailed placer treats a region as a fence.
+
+Spine
+-----
+
+The spine carries the six partial sums to the combiner, the error, step,
+leakage and command strobes to the tiles, the tap access bus, and the
+handshake between the west strip and the core. The widest cross-section is
+the channel between tiles 1 and 0. Global routing after placement, with the
+adjustments of the later routing stage (0.65 on Metal2, 0.5 on Metal3, 0.15
+above), shows no overflow on any layer.
+
+==========================  =====  ======  ======
+Channel (cut x in um)       Nets   Metal3  Metal5
+==========================  =====  ======  ======
+tile2 to tile1 (1083)       282    129     153
+tile1 to tile0 (1580)       342    159     197
+tile3 to tile4 (3050)       179    103     83
+tile4 to tile5 (3547)       123    51      72
+==========================  =====  ======  ======
+
+At the 0.48 um track pitch the 177.66 um spine has 370 tracks on each of
+Metal3 and Metal5, or 499 after the adjustments, so the widest cut uses
+about 69%. The west cuts carry about 170 more nets than the east ones
+because the handshake between the AHB slave and the core crosses the west
+half of the spine. The table counts the nets whose global-route guides cross
+each channel below the tile row, and the guides on the two horizontal layers.
+The figures are written to ``reports/place_spine.rpt``.
+
+Pins
+----
+
+Pins are placed by group and edge, in bus order, with a pitch of at least
+1.68 um. The vertical pins are on Metal2 and the horizontal ones on Metal3.
+
+=========  ============================================  =======================
+Edge       Ports                                         Position
+=========  ============================================  =======================
+north      ``clk_core``, ``rst_core_n``                  SRAM column center
+north      ``br0_*``                                     just west of them
+north      ``br1_*``                                     just east of them
+south      ``out_valid``, ``out_i``, ``out_q``           SRAM column center
+west       ``hclk``, ``hresetn``, the AHB-Lite ports     centered on the edge
+west       ``scan_en``, ``scan_mode``, ``scan_in``,      just below the tile row
+           ``scan_out``
+=========  ============================================  =======================
+
+Power grid
+----------
+
+The standard cells have Metal1 rails joined by via stacks to vertical
+TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for each net. The
+stripes run over the whole die and are the macro's supply pins, so the chip
+connects them from TopMetal2. The tile's grid ends in horizontal Metal5
+stripes, its supply pins, and the TopMetal1 stripes are connected to them
+where they cross. Each SRAM gets Metal5 straps, 2.0 um wide at a pitch of
+15 um, across its Metal4 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and the
+straps are connected to the TopMetal1 stripes. ``VDDARRAY!`` is joined to
+``VDD``. Both nets pass ``check_power_grid`` after detailed placement. The
+static drop has not been analysed yet. The specification's limit at this
+level is 2.0%.
+
+Signal routing is allowed on Metal2 to TopMetal1. The tile's abstract
+obstructs Metal1 to Metal5 over its whole area, so over the tiles only
+TopMetal1 is free, and every long net between the tiles runs in the spine.
+
+Placement and timing
+--------------------
+
+Placement is global placement at a target density of 0.55, port buffering,
+electrical repair, detailed placement, setup repair and a second detailed
+placement. Timing-driven global placement is not used, because its buffering
+stops with RSZ-2008 on this design. Setup repair strings long chains of
+single-fanout buffers on some paths, so every chain of that kind is removed
+and sizing is repeated without buffering.
+
+Timing is reported at the slow corner with the tiles' Liberty views, ideal
+clocks, the functional constraints and estimated parasitics.
+
+=======================  =========  ================================================
+Figure                   Value      Where
+=======================  =========  ================================================
+worst setup slack        -0.049 ns  ``u_combiner.out_q`` to ``u_error.stage_value``
+total negative slack     -0.233 ns  13 endpoints, all in the combiner and error unit
+global route overflow    0          all layers
+=======================  =========  ================================================
+
+The remaining misses are logic depth inside the combiner's sum and the error
+unit's two stages (about 40 cells each, with little wire delay). The
+combiner's output register drives the ports and the Booth rows of both
+squares, so with the fan-out limit of 8 the error unit reaches it through
+buffers worth about 0.5 ns.
