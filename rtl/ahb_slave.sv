@@ -322,8 +322,10 @@ module ahb_slave
   // bus response
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      // held low in reset and for the synchronizer's cycles after it, so that a
+      // transfer started as the pin rises waits instead of being dropped
       bus_state <= BUS_IDLE;
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp <= 1'b0;
       data_first <= 1'b0;
     end else begin

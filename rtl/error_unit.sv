@@ -28,7 +28,16 @@ module error_unit
   logic signed [11:0] decided;
   logic signed [13:0] level;
   logic signed [13:0] difference;
+  logic [5:0][24:0]   square_rows_i;
+  logic [5:0][24:0]   square_rows_q;
+  logic               square_last_i;
+  logic               square_last_q;
+  logic [13:0][24:0]  modulus_terms;
   logic signed [24:0] modulus;
+  logic [5:0][26:0]   scale_rows_i;
+  logic [5:0][26:0]   scale_rows_q;
+  logic               scale_last_i;
+  logic               scale_last_q;
   logic signed [26:0] product_i;
   logic signed [26:0] product_q;
   logic signed [11:0] decision_error;
@@ -50,10 +59,46 @@ module error_unit
   assign difference = (decided[11] ? -level : level) - 14'(decided);
 
   // constant modulus: R - floor(Q / 1024) is taken as floor((1024 R + 1023 - Q) / 1024)
-  // so that the radius enters the same tree as the two squares
-  assign modulus = signed'({3'b000, cfg.cma_radius, 10'h3ff})
-                 - signed'(y_i) * signed'(y_i)
-                 - signed'(y_q) * signed'(y_q);
+  // so that the radius enters the same tree as the two negated squares
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(12),
+    .WIDTH(25)
+  ) u_square_i (
+    .multiplier(y_i),
+    .negate(1'b1),
+    .multiplicand(y_i),
+    .rows(square_rows_i),
+    .last_correction(square_last_i)
+  );
+
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(12),
+    .WIDTH(25),
+    .LAST_CARRY(1'b1)
+  ) u_square_q (
+    .multiplier(y_q),
+    .negate(1'b1),
+    .multiplicand(y_q),
+    .rows(square_rows_q),
+    .last_correction(square_last_q)
+  );
+
+  assign modulus_terms = {
+    {3'b000, cfg.cma_radius, 10'h3ff},
+    {13'd0, square_last_q, square_last_i, 10'd0},
+    square_rows_q,
+    square_rows_i
+  };
+
+  carry_save_tree #(
+    .ROWS(14),
+    .WIDTH(25)
+  ) u_modulus_tree (
+    .rows(modulus_terms),
+    .total(modulus)
+  );
 
   // stage 1 at A+3
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -88,8 +133,46 @@ module error_unit
   end
 
   // stage 2 at A+4
-  assign product_i = stage_y_i * stage_value;
-  assign product_q = stage_y_q * stage_value;
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(15),
+    .WIDTH(27)
+  ) u_scale_i (
+    .multiplier(stage_y_i),
+    .negate(1'b0),
+    .multiplicand(stage_value),
+    .rows(scale_rows_i),
+    .last_correction(scale_last_i)
+  );
+
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(15),
+    .WIDTH(27)
+  ) u_scale_q (
+    .multiplier(stage_y_q),
+    .negate(1'b0),
+    .multiplicand(stage_value),
+    .rows(scale_rows_q),
+    .last_correction(scale_last_q)
+  );
+
+  carry_save_tree #(
+    .ROWS(7),
+    .WIDTH(27)
+  ) u_scale_tree_i (
+    .rows({{16'd0, scale_last_i, 10'd0}, scale_rows_i}),
+    .total(product_i)
+  );
+
+  carry_save_tree #(
+    .ROWS(7),
+    .WIDTH(27)
+  ) u_scale_tree_q (
+    .rows({{16'd0, scale_last_q, 10'd0}, scale_rows_q}),
+    .total(product_q)
+  );
+
   assign decision_error = saturate(18'(stage_value) <<< 1);
 
   clock_gate u_gate_error (

@@ -48,6 +48,18 @@ module tap_mac (
   logic signed [9:0]  row_iq;
   logic signed [9:0]  row_qi;
   logic signed [9:0]  row_qq;
+  logic [4:0][24:0]   rows_ii;
+  logic [4:0][24:0]   rows_qq;
+  logic [4:0][24:0]   rows_iq;
+  logic [4:0][24:0]   rows_qi;
+  logic               last_ii;
+  logic               last_qq;
+  logic               last_iq;
+  logic               last_qi;
+  logic [12:0][24:0]  terms_i;
+  logic [12:0][24:0]  terms_q;
+  logic [24:0]        total_i;
+  logic [24:0]        total_q;
 
   function automatic logic [14:0] saturate(input logic [21:0] scaled);
     if (scaled[21:14] == 8'h00 || scaled[21:14] == 8'hFF) begin
@@ -85,7 +97,7 @@ module tap_mac (
     end
   end
 
-  // coefficient rounding as extra partial-product rows
+  // coefficient rounding as extra rows
   assign high_i = operand_coef_i[14:1];
   assign high_q = operand_coef_q[14:1];
   assign round_i = operand_coef_i[0] & (operand_coef_i[14:1] != 14'h1FFF);
@@ -94,6 +106,92 @@ module tap_mac (
   assign row_iq = round_i ? operand_x_q : 10'sd0;
   assign row_qi = round_q ? operand_x_i : 10'sd0;
   assign row_qq = round_q ? operand_x_q : 10'sd0;
+
+  // Booth rows, rows_ab for coefficient rail a times sample rail b
+  booth_rows #(
+    .DIGITS(5),
+    .MULTIPLICAND_WIDTH(14),
+    .WIDTH(25)
+  ) u_rows_ii (
+    .multiplier(operand_x_i),
+    .negate(1'b0),
+    .multiplicand(high_i),
+    .rows(rows_ii),
+    .last_correction(last_ii)
+  );
+
+  booth_rows #(
+    .DIGITS(5),
+    .MULTIPLICAND_WIDTH(14),
+    .WIDTH(25),
+    .LAST_CARRY(1'b1)
+  ) u_rows_qq (
+    .multiplier(operand_x_q),
+    .negate(1'b1),
+    .multiplicand(high_q),
+    .rows(rows_qq),
+    .last_correction(last_qq)
+  );
+
+  booth_rows #(
+    .DIGITS(5),
+    .MULTIPLICAND_WIDTH(14),
+    .WIDTH(25)
+  ) u_rows_iq (
+    .multiplier(operand_x_q),
+    .negate(1'b0),
+    .multiplicand(high_i),
+    .rows(rows_iq),
+    .last_correction(last_iq)
+  );
+
+  booth_rows #(
+    .DIGITS(5),
+    .MULTIPLICAND_WIDTH(14),
+    .WIDTH(25),
+    .LAST_CARRY(1'b1)
+  ) u_rows_qi (
+    .multiplier(operand_x_i),
+    .negate(1'b0),
+    .multiplicand(high_q),
+    .rows(rows_qi),
+    .last_correction(last_qi)
+  );
+
+  // one carry-save tree per rail
+  // The rounding rows wait for the compare, so they go last and the tree takes
+  // one of them a level later. The subtracted one is inverted, and its +1
+  // shares a row with the last Booth corrections.
+  assign terms_i = {
+    {{15{~row_qq[9]}}, ~row_qq},
+    {{15{row_ii[9]}}, row_ii},
+    {15'd0, last_qq, last_ii, 7'd0, 1'b1},
+    rows_qq,
+    rows_ii
+  };
+  assign terms_q = {
+    {{15{row_qi[9]}}, row_qi},
+    {{15{row_iq[9]}}, row_iq},
+    {15'd0, last_qi, last_iq, 8'd0},
+    rows_qi,
+    rows_iq
+  };
+
+  carry_save_tree #(
+    .ROWS(13),
+    .WIDTH(25)
+  ) u_tree_i (
+    .rows(terms_i),
+    .total(total_i)
+  );
+
+  carry_save_tree #(
+    .ROWS(13),
+    .WIDTH(25)
+  ) u_tree_q (
+    .rows(terms_q),
+    .total(total_q)
+  );
 
   // complex product
   clock_gate u_product_gate (
@@ -112,8 +210,8 @@ module tap_mac (
     end else begin
       product_first <= operand_first;
       product_last <= operand_last;
-      product_i <= high_i * operand_x_i - high_q * operand_x_q + 25'(row_ii) - 25'(row_qq);
-      product_q <= high_i * operand_x_q + high_q * operand_x_i + 25'(row_iq) + 25'(row_qi);
+      product_i <= total_i;
+      product_q <= total_q;
     end
   end
 

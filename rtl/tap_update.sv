@@ -36,6 +36,18 @@ module tap_update (
   logic signed [22:0] addend_i;
   logic signed [22:0] addend_q;
   logic [31:0]        decay_pick;
+  logic [5:0][22:0]   rows_ii;
+  logic [5:0][22:0]   rows_qq;
+  logic [5:0][22:0]   rows_qi;
+  logic [5:0][22:0]   rows_iq;
+  logic               last_ii;
+  logic               last_qq;
+  logic               last_qi;
+  logic               last_iq;
+  logic [12:0][22:0]  terms_i;
+  logic [12:0][22:0]  terms_q;
+  logic [22:0]        total_i;
+  logic [22:0]        total_q;
 
   function automatic logic [21:0] updated(
     input logic [21:0] weight,
@@ -83,6 +95,87 @@ module tap_update (
   assign sample_i = lead ? lead_i : operand_i;
   assign sample_q = lead ? lead_q : operand_q;
 
+  // Booth rows, rows_ab for error rail a times sample rail b
+  // The error is recoded because the sample arrives later, through the lead
+  // select.
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(10),
+    .WIDTH(23)
+  ) u_rows_ii (
+    .multiplier(err_i),
+    .negate(1'b0),
+    .multiplicand(sample_i),
+    .rows(rows_ii),
+    .last_correction(last_ii)
+  );
+
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(10),
+    .WIDTH(23),
+    .LAST_CARRY(1'b1)
+  ) u_rows_qq (
+    .multiplier(err_q),
+    .negate(1'b0),
+    .multiplicand(sample_q),
+    .rows(rows_qq),
+    .last_correction(last_qq)
+  );
+
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(10),
+    .WIDTH(23)
+  ) u_rows_qi (
+    .multiplier(err_q),
+    .negate(1'b0),
+    .multiplicand(sample_i),
+    .rows(rows_qi),
+    .last_correction(last_qi)
+  );
+
+  booth_rows #(
+    .DIGITS(6),
+    .MULTIPLICAND_WIDTH(10),
+    .WIDTH(23),
+    .LAST_CARRY(1'b1)
+  ) u_rows_iq (
+    .multiplier(err_i),
+    .negate(1'b1),
+    .multiplicand(sample_q),
+    .rows(rows_iq),
+    .last_correction(last_iq)
+  );
+
+  // one carry-save tree per rail
+  assign terms_i = {
+    {11'd0, last_qq, last_ii, 10'd0},
+    rows_qq,
+    rows_ii
+  };
+  assign terms_q = {
+    {11'd0, last_iq, last_qi, 10'd0},
+    rows_iq,
+    rows_qi
+  };
+
+  carry_save_tree #(
+    .ROWS(13),
+    .WIDTH(23)
+  ) u_tree_i (
+    .rows(terms_i),
+    .total(total_i)
+  );
+
+  carry_save_tree #(
+    .ROWS(13),
+    .WIDTH(23)
+  ) u_tree_q (
+    .rows(terms_q),
+    .total(total_q)
+  );
+
   clock_gate u_gate (
     .clk(clk),
     .enable(product_load),
@@ -99,8 +192,8 @@ module tap_update (
     end else begin
       operand_i <= follow_i;
       operand_q <= follow_q;
-      product_i <= sample_i * err_i + sample_q * err_q;
-      product_q <= sample_i * err_q - sample_q * err_i;
+      product_i <= total_i;
+      product_q <= total_q;
     end
   end
 

@@ -6,6 +6,9 @@ synth = "build/tap_tile/1_synth.v"
 odb = "build/tap_tile/6_final.odb"
 gds = "build/tap_tile/6_final.gds"
 
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tap_tile.func.sdc"]
