@@ -66,7 +66,9 @@
       "+test=hclk_reset +seed=7",
       "+test=resets +seed=8",
       "+test=ordering +seed=9",
-      "+test=overrun +seed=10"
+      "+test=overrun +seed=10",
+      "+test=taps +seed=11",
+      "+test=races +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,7 +46,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=taps +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

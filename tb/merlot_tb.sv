@@ -597,6 +597,8 @@ module merlot_tb;
     bit sampled_resp;
     logic [31:0] sampled_data;
     if (!hresetn) begin
+      // AHB-Lite gives OKAY in reset, and the reset asserts without waiting for an edge
+      if (judging && hresp !== 1'b0) fail("hresp high while hresetn is asserted");
       abort_transfers();
     end else begin
       sampled_ready = hreadyout;
@@ -1639,6 +1641,132 @@ module merlot_tb;
     read_all_taps();
   endtask
 
+  // distinct values in every tap, then every leak shift against adapting sweeps
+  function automatic longint distinct_tap(int tile, int tap, int rail);
+    longint magnitude;
+    magnitude = longint'(((tile * TAPS + tap) * 2 + rail + 1) * 4093 + $urandom_range(0, 4092));
+    return ((tile + tap + rail) % 2 == 1) ? -magnitude : magnitude;
+  endfunction
+
+  task automatic write_all_taps();
+    int last;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        void'(issue(KIND_TAP_WRITE, 1'b1, tap_address(tile, tap, 0), 32'(distinct_tap(tile, tap, 0))));
+        last = issue(KIND_TAP_WRITE, 1'b1, tap_address(tile, tap, 1), 32'(distinct_tap(tile, tap, 1)));
+      end
+    end
+    wait_ticket(last);
+  endtask
+
+  task automatic run_taps();
+    int tile;
+    int tap;
+    int rail;
+    int other;
+    source_mode = SOURCE_RANDOM;
+    write_all_taps();
+    read_all_taps();
+
+    // leak shifts from 31 down to 1, two updates each
+    write_register(STEP_ADDRESS, step_word(15, 31));
+    write_register(CTRL_ADDRESS, ctrl_word(1, 0, 0));
+    for (int group = 0; group < 3; group++) begin
+      void'(stream(next_edge(), 2 * 11 * 6 + 40));
+      wait_outputs(2);
+      for (int leak = 31 - 11 * group; leak >= 1 && leak > 20 - 11 * group; leak--) begin
+        next_output();
+        write_register(STEP_ADDRESS, step_word(15, leak));
+        wait_outputs(3);
+      end
+      stop_traffic();
+      wait_quiet();
+      read_all_taps();
+    end
+
+    // a tap read straight after a tap write of the same tile, at every phase of the frame
+    write_all_taps();
+    write_register(STEP_ADDRESS, step_word(12, 0));
+    void'(stream(next_edge(), 2 * 3 * FRAME_CYCLES * 4 + 40));
+    wait_outputs(2);
+    for (int round = 0; round < 3; round++) begin
+      for (int offset = 0; offset < FRAME_CYCLES; offset++) begin
+        tile = $urandom_range(0, TILES - 1);
+        tap = $urandom_range(0, TAPS - 1);
+        other = (tap + 1 + $urandom_range(0, TAPS - 2)) % TAPS;
+        rail = $urandom_range(0, 1);
+        next_output();
+        core_cycles(offset);
+        void'(issue(KIND_TAP_WRITE, 1'b1, tap_address(tile, tap, rail), 32'(distinct_tap(tile, tap, rail))));
+        wait_ticket(issue(KIND_TAP_READ, 1'b0, tap_address(tile, other, $urandom_range(0, 1)), 32'd0));
+      end
+    end
+    stop_traffic();
+    wait_quiet();
+    read_all_taps();
+  endtask
+
+  // resets against live traffic and the bus
+  task automatic run_races();
+    int edge_number;
+    int target;
+    int ticket;
+    int tile;
+    int tap;
+    int rail;
+    source_mode = SOURCE_RANDOM;
+    load_start_taps(4);
+    write_register(STEP_ADDRESS, step_word(9, 0));
+    write_register(CTRL_ADDRESS, ctrl_word(1, 0, 0));
+
+    // hresetn inside the first cycle of an ERROR response
+    for (int delay = 0; delay < 8; delay++) begin
+      ticket = issue(KIND_EXPECT_ERROR, 1'b1, STEP_ADDRESS, step_word(1, 1), 1'b1, -1, 3'b000);
+      do begin
+        @(hclk_tick);
+        #1.0;
+      end while (!(hresp === 1'b1 && hreadyout === 1'b0) && !result_done.exists(ticket));
+      if (result_done.exists(ticket)) fail("bench sequence: the ERROR response was missed");
+      #(1.0 + 2.0 * delay);
+      hresetn = 1'b0;
+      register_image = CFG_RESET;
+      core_reset_flag = 1'b0;
+      #(BUS_RESET_NS);
+      release_bus_reset(1'b0);
+      settle_bus();
+      wait_ticket(ticket);
+      check_registers();
+    end
+
+    // core reset at every cycle of the strobe spacing, with a tap write in flight
+    for (int offset = 0; offset < FRAME_CYCLES; offset++) begin
+      tile = $urandom_range(0, TILES - 1);
+      tap = $urandom_range(0, TAPS - 1);
+      rail = $urandom_range(0, 1);
+      edge_number = next_edge();
+      void'(stream(edge_number, 44));
+      target = edge_number + 20 * SPACING + offset;
+      while (core_edge < target - 8 - offset % 5) @(core_tick);
+      ticket = issue(KIND_RAW, 1'b1, tap_address(tile, tap, rail), 32'(distinct_tap(tile, tap, rail)), 1'b1);
+      while (core_edge < target - 1) @(core_tick);
+      assert_core_reset();
+      #(CORE_RESET_NS);
+      release_core_reset();
+
+      // accesses queued at once after the release
+      void'(issue(KIND_TAP_READ, 1'b0, tap_address(tile, tap, rail), 32'd0, 1'b1));
+      void'(issue(KIND_REGISTER_READ, 1'b0, DELAY_ADDRESS, 32'd0));
+      wait_ticket(ticket);
+      recover_core();
+      load_start_taps(offset % (TILES_PER_BRANCH * TAPS));
+      write_register(CTRL_ADDRESS, ctrl_word(1, 0, offset % 2));
+      wait_quiet();
+      read_tap(tile, tap, rail);
+      read_tap(tile, (tap + 1) % TAPS, rail);
+    end
+    check_some_taps(1'b0);
+  endtask
+
   // watchdog
   int watchdog_edges = 600000;
 
@@ -1682,6 +1810,8 @@ module merlot_tb;
       "resets": run_resets();
       "ordering": run_ordering();
       "overrun": run_overrun();
+      "taps": run_taps();
+      "races": run_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
