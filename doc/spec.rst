@@ -384,10 +384,17 @@ Module                 Level    Function
 ``error_unit``         top      DD and CMA error, two stages
 ``ahb_slave``          top      AHB-Lite slave, registers, hclk side of the handshake
 ``tap_tile``           tile     taps, update, MAC, delay line, tap port
+``booth_rows``         both     radix-4 Booth partial-product rows of one product
+``carry_save_tree``    both     carry-save reduction of rows and one final adder
 ``clock_gate``         both     wrapper of ``sg13g2_slgcp_1``
 ``sync_2ff``           both     two-flop synchronizer
 ``reset_sync``         top      reset synchronizer with the scan bypass
 =====================  =======  =================================================
+
+Every multiplier is built from ``booth_rows`` and one ``carry_save_tree`` per
+rail, so that the two products of a complex rail, the coefficient's rounding
+rows and any constant (the CMA radius) reach a single final adder. A generic
+multiply operator would give each product its own adder in series.
 
 The SRAM wrapper ties ``A_DLY`` high, ``A_BM`` to all ones and the BIST
 inputs off.
