@@ -8,9 +8,29 @@ all: tap_tile-place
 include $(sort $(wildcard flow/*/rules.mk))
 
 # continuous integration
-.PHONY: ci-flow merlot_dce-early
+.PHONY: ci-flow merlot_dce-early merlot_dce-check
 
-merlot_dce-early: merlot_dce-synth
-	signoff run signoff/merlot_dce.toml --early build/merlot_dce/1_synth.v --out build/signoff/merlot_dce.early
+merlot_dce-early: merlot_dce-place
+	signoff run signoff/merlot_dce.toml --early build/merlot_dce/5_place.odb --out build/signoff/merlot_dce.early
 
-ci-flow: tap_tile-check tap_tile-early merlot_dce-early
+merlot_dce-check: merlot_dce-place
+	CHECK_LEVEL=merlot_dce $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: tap_tile-check tap_tile-early merlot_dce-check merlot_dce-early
+
+# function checks by the sign-off command, and the own four-state check
+.PHONY: ci ci-function xcheck bench-taps16
+
+ci-function:
+	signoff run signoff/merlot_dce.toml --only lock,design,bench,mutants --out build/signoff/merlot_dce.function -j $(THREADS)
+	signoff run signoff/tap_tile.toml --only lock,design,bench,mutants --out build/signoff/tap_tile.function -j $(THREADS)
+
+xcheck:
+	scripts/xcheck/run.sh
+
+bench-taps16:
+	scripts/bench_taps16.sh
+
+# the flow and the function checks run side by side
+ci:
+	$(MAKE) -j3 ci-function xcheck ci-flow
