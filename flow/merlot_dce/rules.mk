@@ -13,10 +13,11 @@ TOP_COMMON = $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 # synthesis
 # ORFS decides by file dates, so its synthesis is cleared whenever the stamp says the inputs changed.
+# It runs with -j1, since under a parallel parent make two of its steps race on the same memory report.
 merlot_dce-synth: tap_tile-views
 	$(STAGE) -l $(TOP_BUILD)/logs/1_synth.log $(TOP_BUILD)/1_synth.v \
 	  $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_blackbox.tcl $(TOP_SDC) $(TOP_TILE_VIEWS) -- \
-	  sh -c '$(MAKE) $(TOP_ORFS_ARGS) clean_synth && $(MAKE) $(TOP_ORFS_ARGS) synth && \
+	  sh -c '$(MAKE) -j1 $(TOP_ORFS_ARGS) clean_synth && $(MAKE) -j1 $(TOP_ORFS_ARGS) synth && \
 	    mkdir -p $(TOP_BUILD)/reports && \
 	    cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt && \
 	    cp $(TOP_ORFS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v'

@@ -13,10 +13,11 @@ TILE_COMMON = $(TILE_FLOW)/settings.tcl $(TILE_SDC)
 
 # synthesis
 # ORFS decides by file dates, so its synthesis is cleared whenever the stamp says the inputs changed.
+# It runs with -j1, since under a parallel parent make two of its steps race on the same memory report.
 tap_tile-synth:
 	$(STAGE) -l $(TILE_BUILD)/logs/1_synth.log $(TILE_BUILD)/1_synth.v \
 	  $(TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_SDC) -- \
-	  sh -c '$(MAKE) $(TILE_ORFS_ARGS) clean_synth && $(MAKE) $(TILE_ORFS_ARGS) synth && \
+	  sh -c '$(MAKE) -j1 $(TILE_ORFS_ARGS) clean_synth && $(MAKE) -j1 $(TILE_ORFS_ARGS) synth && \
 	    mkdir -p $(TILE_BUILD)/reports && \
 	    cp $(TILE_ORFS_REPORTS)/synth_stat.txt $(TILE_BUILD)/reports/synth_stat.txt && \
 	    cp $(TILE_ORFS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v'
