@@ -21,8 +21,10 @@ module delay_line #(
 
   input  logic            product_offset,
   input  logic [TAPS-2:0] product_select,
-  output logic [9:0]      lead_i,
-  output logic [9:0]      lead_q,
+  output logic [9:0]      near_i,
+  output logic [9:0]      near_q,
+  output logic [9:0]      far_i,
+  output logic [9:0]      far_q,
   output logic [9:0]      follow_i,
   output logic [9:0]      follow_q
 );
@@ -64,9 +66,11 @@ module delay_line #(
     end
   end
 
-  // update operands: entry k or k+2 leads, the next one follows
-  assign lead_i = product_offset ? entry_i[2] : entry_i[0];
-  assign lead_q = product_offset ? entry_q[2] : entry_q[0];
+  // update operands: entry 0 or 2 leads, the next one follows
+  assign near_i = entry_i[0];
+  assign near_q = entry_q[0];
+  assign far_i = entry_i[2];
+  assign far_q = entry_q[2];
 
   assign follow_pick = product_offset ? {product_select, 3'b000} : {2'b00, product_select, 1'b0};
 

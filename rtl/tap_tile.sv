@@ -54,7 +54,6 @@ module tap_tile #(
 
   logic              port_clk;
   logic              port_write;
-  logic [4:0]        port_index;
   logic              port_rail;
   logic [21:0]       port_wdata;
 
@@ -63,7 +62,12 @@ module tap_tile #(
   logic [TAPS-1:0]   update_pointer;
   logic [TAPS-1:0]   mac_pointer;
   logic [TAPS-1:0]   product_pointer;
+  logic [5:0][TAPS-1:0] read_pointer;
+  logic [TAPS-1:0][21:0] read_mask_i;
+  logic [TAPS-1:0][21:0] read_mask_q;
   logic              sweeping;
+  logic [3:0]        lead_near;
+  logic [3:0]        lead_far;
 
   logic [TAPS-1:0]   port_hit;
   logic [TAPS-1:0]   tap_enable;
@@ -81,8 +85,10 @@ module tap_tile #(
 
   logic [9:0]        mac_x_i;
   logic [9:0]        mac_x_q;
-  logic [9:0]        lead_x_i;
-  logic [9:0]        lead_x_q;
+  logic [9:0]        near_x_i;
+  logic [9:0]        near_x_q;
+  logic [9:0]        far_x_i;
+  logic [9:0]        far_x_q;
   logic [9:0]        follow_x_i;
   logic [9:0]        follow_x_q;
 
@@ -135,6 +141,20 @@ module tap_tile #(
     end
   end
 
+  // update operand select
+  // Decoded from the pins as the sweep is taken, so that the first update
+  // product sees a register in place of the filter flag's fanout.
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_near <= '0;
+      lead_far <= '0;
+    end else begin
+      lead_near <= {4{cmd_sweep & ~cmd_filter}};
+      lead_far <= {4{cmd_sweep & cmd_filter}};
+    end
+  end
+
   // tap port request
   clock_gate u_port_gate (
     .clk(clk_core),
@@ -146,12 +166,10 @@ module tap_tile #(
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_write <= 1'b0;
-      port_index <= '0;
       port_rail <= 1'b0;
       port_wdata <= '0;
     end else begin
       port_write <= tap_write;
-      port_index <= tap_index;
       port_rail <= tap_rail;
       port_wdata <= tap_wdata;
     end
@@ -167,15 +185,20 @@ module tap_tile #(
     .gated_clk(pointer_clk)
   );
 
+  // The read select has its own copies of the sweep pointer, one for each
+  // group of eight bits of a rail, and keep stops synthesis from merging them.
+  (* keep *)
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_pointer <= '0;
       update_pointer <= '0;
       mac_pointer <= '0;
+      read_pointer <= '0;
     end else begin
       sweep_pointer <= {sweep_pointer[TAPS-2:0], sweep_cmd};
       update_pointer <= {update_pointer[TAPS-2:0], sweep_cmd & sweep_update};
       mac_pointer <= {mac_pointer[TAPS-2:0], sweep_cmd & sweep_filter};
+      read_pointer <= {6{sweep_pointer[TAPS-2:0], sweep_cmd}};
     end
   end
 
@@ -202,16 +225,30 @@ module tap_tile #(
     .mac_q(mac_x_q),
     .product_offset(sweep_filter),
     .product_select(product_pointer[TAPS-2:0]),
-    .lead_i(lead_x_i),
-    .lead_q(lead_x_q),
+    .near_i(near_x_i),
+    .near_q(near_x_q),
+    .far_i(far_x_i),
+    .far_q(far_x_q),
     .follow_i(follow_x_i),
     .follow_q(follow_x_q)
   );
 
   // tap reads
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      port_hit[k] = port_cmd && port_index == 5'(k);
+  // The port's tap is decoded from the pins with the request.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      port_hit <= '0;
+    end else begin
+      for (int k = 0; k < TAPS; k++) begin
+        port_hit[k] <= tap_req && tap_index == 5'(k);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_mask
+    for (genvar b = 0; b < 22; b++) begin : g_bit
+      assign read_mask_i[k][b] = read_pointer[b / 8][k];
+      assign read_mask_q[k][b] = read_pointer[3 + b / 8][k];
     end
   end
 
@@ -221,8 +258,8 @@ module tap_tile #(
     read_i = '0;
     read_q = '0;
     for (int k = 0; k < TAPS; k++) begin
-      selected_i |= tap_i[k] & {22{sweep_pointer[k]}};
-      selected_q |= tap_q[k] & {22{sweep_pointer[k]}};
+      selected_i |= tap_i[k] & read_mask_i[k];
+      selected_q |= tap_q[k] & read_mask_q[k];
       read_i |= tap_i[k] & {22{port_hit[k]}};
       read_q |= tap_q[k] & {22{port_hit[k]}};
     end
@@ -237,13 +274,17 @@ module tap_tile #(
     .rst_n(rst_n),
     .test_enable(test_enable),
     .product_load(|product_pointer),
-    .lead(sweep_cmd),
+    .lead_near(lead_near),
+    .lead_far(lead_far),
     .err_i(sweep_err_i),
     .err_q(sweep_err_q),
-    .lead_i(lead_x_i),
-    .lead_q(lead_x_q),
+    .near_i(near_x_i),
+    .near_q(near_x_q),
+    .far_i(far_x_i),
+    .far_q(far_x_q),
     .follow_i(follow_x_i),
     .follow_q(follow_x_q),
+    .capture(sweep_cmd),
     .step(sweep_step),
     .leak(sweep_leak),
     .adapt(|update_pointer),

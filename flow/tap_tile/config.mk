@@ -18,5 +18,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # mapping
 # The area script of ABC maps for delay and gave the faster logic on this kit.
+# Yosys's own generic ABC pass is skipped: it relaxes every path to the tile's
+# longest one and turned the tap update's prefix adder into a ripple chain,
+# which the second pass cannot undo.
 export ABC_AREA = 1
-export SYNTH_ARGS = -booth
+export SYNTH_ARGS = -booth -noabc
