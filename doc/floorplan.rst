@@ -8,7 +8,7 @@ AHB-Lite slave sits in a strip at the west edge beside its pins. Every size
 below is computed by ``flow/merlot_dce/floorplan.tcl`` from the tile's
 abstract, the SRAM's LEF and the synthesized netlist, so the figures change
 when the tile is hardened again. The values quoted are those of the current
-tile abstract (477.12 x 786.24 um).
+tile abstract (544.32 x 786.24 um), from the placement record in ``runs/``.
 
 .. code-block:: text
 
@@ -38,17 +38,18 @@ core margin                two rows, 16 sites                                  7
 spine height               rounded down to rows                                177.66
 north band                 at least 30 um, the rest of the rounded height      34.02
 height needed              margins + spine + tile + 30                         1011.36
-tile row                   6 tiles + 4 channels + 2 column gaps + SRAM         3437.76
-width needed               margins + 80 um west strip + row + 10 um east       3543.12
+tile row                   6 tiles + 4 channels + 2 column gaps + SRAM         3840.96
+width needed               margins + 80 um west strip + row + 10 um east       3946.32
 die                        4 x height, height rounded up to rows               4052.16 x 1013.04
-west strip                 core width less the row and the east margin         588.96
+west strip                 core width less the row and the east margin         185.76
 =========================  ==================================================  ==========
 
 The height binds, so the width that the 4:1 outline adds beyond the tile row
 falls to the west strip. The top's own logic is then far below the 60% bound:
 111,431 um2 of cells (7,461 cells after the synthesis buffers are removed)
-in 1,459,882 um2 of free core, or 7.6%. Scan replacement, port buffers and
-repair bring the placed area to about 12%.
+in 1,136,773 um2 of free core, or 9.8%. Scan replacement, port buffers and
+repair raise it further, and the placed figure was not recorded for this
+outline.
 
 The first synthesis of the full top netlist gave 7,373 cells and
 113,571 um2 without buffers, with 1,094 flip-flops (53,600 um2 before scan

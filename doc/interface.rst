@@ -235,8 +235,9 @@ strobe on one branch only              The branch is handled alone, and the fram
 Tile ports
 ----------
 
-``tap_tile`` registers every input from the spine at its pins, and drives
-every output to the spine from a register. Delay-line ports go between
+``tap_tile`` registers every input from the spine at its pins, with at most
+a decoder or a clock-gate enable in front of the register, and drives every
+output to the spine from a register. Delay-line ports go between
 neighbouring tiles, or from the feeder to tiles 0 and 3, and load delay-line
 entries directly.
 
