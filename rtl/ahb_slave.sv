@@ -75,6 +75,8 @@ module ahb_slave
   logic        init_done;
   logic        data_first;
   logic        core_reset_flag;
+  logic        adapt_hold;
+  logic        control_launch;
   cfg_t        settings;
 
   logic [11:2] pending_address;
@@ -288,7 +290,7 @@ module ahb_slave
   // adaptation is held off until software has seen the core reset
   always_comb begin
     sent_config = chosen_config;
-    sent_config.adapt = chosen_config.adapt & ~core_reset_flag;
+    sent_config.adapt = chosen_config.adapt & ~core_reset_flag & (~adapt_hold | control_launch);
   end
 
   clock_gate u_gate_channel (
@@ -463,6 +465,18 @@ module ahb_slave
       core_reset_flag <= 1'b0;
     end else begin
       core_reset_flag <= ~core_running | (core_reset_flag & ~clear_core_reset);
+    end
+  end
+
+  // adaptation stays held after a core reset until a CTRL write made once
+  // CORE_RESET has been cleared, so other writes cannot restart it
+  assign control_launch = bus_start & pending_write & (pending_target == TARGET_CONFIG) & (pending_address[4:2] == 3'd0);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      adapt_hold <= 1'b0;
+    end else begin
+      adapt_hold <= ~core_running | (adapt_hold & ~(control_launch & ~core_reset_flag));
     end
   end
 

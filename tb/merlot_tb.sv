@@ -507,9 +507,6 @@ module merlot_tb;
       end
       default: ;
     endcase
-    if (address != CTRL_ADDRESS && register_image.adapt && !adapt_permit && !core_reset_flag) begin
-      fail("bench sequence: a configuration write after clearing CORE_RESET must be a CTRL write");
-    end
     send_config(finish, address);
   endfunction
 
@@ -1233,6 +1230,9 @@ module merlot_tb;
     wait_outputs(30);
     clear_core_reset();
     expect_status(32'h0000_0401, 32'h0000_0000, "CORE_RESET cleared, CTRL not yet written");
+    write_register(STEP_ADDRESS, step_word(6, 0));
+    hclk_cycles(6);
+    expect_status(32'h0000_0401, 32'h0000_0000, "STEP written after CORE_RESET was cleared");
     next_output();
     write_register(CTRL_ADDRESS, ctrl_word(1, 1, 0));
     hclk_cycles(6);
