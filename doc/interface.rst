@@ -125,11 +125,16 @@ CTRL
 =====  ========  =====  ===========================================================
 Bits   Field     Reset  Description
 =====  ========  =====  ===========================================================
-0      ADAPT     0      1 enables adaptation (sent as 0 while STATUS.CORE_RESET is 1)
+0      ADAPT     0      1 enables adaptation (held off after a core reset, see below)
 1      CMA       0      0 decision-directed, 1 constant modulus
 2      PHASE     0      output n decides I when n mod 2 equals PHASE, else Q
 31:3             0      reserved, read as zero
 =====  ========  =====  ===========================================================
+
+After a core reset the core runs with adaptation off until a CTRL write is
+made with ``STATUS.CORE_RESET`` clear. Writes to STEP, LEVEL and DELAY in
+between, and CTRL writes made while the bit is set, are sent with adaptation
+off. The register itself holds the value written.
 
 STEP
 ~~~~
