@@ -28,7 +28,12 @@ proc clean {name} {
 }
 
 # libraries, the SRAM's fast view is characterized at -55 C
-read_liberty [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+# Standard cells are timed with the platform's copy of the kit's Liberty
+# (revision 0.1.3), the one that sign-off reads at both levels. The kit's own
+# release (0.1.4) reads the tiles' coefficient paths about 0.2 ns slower on
+# the same database, so with it this check would judge the tiles by a model
+# that neither level was signed off with.
+read_liberty [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
 read_liberty [need $kit/sg13g2_sram/lib/${sram}_[string map {m40C m55C} $corner].lib]
 
 # netlists and parasitics
