@@ -23,6 +23,9 @@ project itself, with ``--only lock,design,bench,coverage,mutants``: the
 slave change with the same bench (``build/signoff/ver-top`` and
 ``ver-tile``), and then the check of the core's reset release
 (``build/signoff/ver2-top`` and ``ver2-tile``, see `Core reset release`_).
+The last tile row comes from ``build/signoff/tile.fn3``, run with the tile
+proofs of `Tile proofs`_ in place. Nothing that the top's bench uses changed
+for it, so the top was not run again.
 
 Results
 -------
@@ -38,6 +41,7 @@ top, slave      691 of 691   242 of 242   29 of 30     19 of 20
 top, release    691 of 691   242 of 242   29 of 30     19 of 20
 tile, slave     280 of 280   69 of 69     27 of 30     17 of 20
 tile, release   280 of 280   69 of 69     27 of 30     17 of 20
+tile, proofs    280 of 280   69 of 69     27 of 30     17 of 20
 ==============  ===========  ===========  ===========  ===========
 
 The RTL changes since the earlier rows add 24 lines and remove 2 branches
@@ -54,7 +58,10 @@ The coverage figures before are those of the earlier record, made with the
 same bench. At the top two more mutants are caught, and the remaining
 survivor of the main draw is proved equivalent in functional operation by
 the project's own proof (see `Survivors`_), which the command's figures do
-not count.
+not count. In ``tile.fn3`` the command still counts 6, 10 and 17 of the main
+draw and 94, 99 and 109 of the control draw as survivors. The project's
+proofs show 6, 10, 17 and 94 equivalent under the tile's port rules, so only
+99 and 109, both of the control draw, are open.
 
 AHB-Lite reset
 --------------
@@ -184,14 +191,14 @@ top    12     ``core_access.sv:108``        ``flight`` cleared outside the tap  
 top    90     ``core_access.sv:71``         ``acc_busy`` loses its reset             caught by ``test=resets``, see below
 top    109    ``ahb_slave.sv:259``          ``init_done`` set by an acknowledge      caught by ``test=races``
                                             before the copy
-top    107    ``tap_tile.sv:276``           ``product_load`` stuck at 1 in tile 3    set aside in ``ver-top``, survives in
-                                                                                     ``ver2-top``, see below
-tile   6      ``clock_gate.sv:8``           update product gate always enabled       survives, proof undecided
-tile   10     ``tap_update.sv:315``         port data added during an update sweep   survives, proof undecided
-tile   17     ``tap_update.sv:185``         operand register ORed under a lead       survives, see below
+top    107    ``tap_tile.sv:276``           ``product_load`` stuck at 1 in tile 3    proved equivalent under the tile's port rules
+                                                                                     by the proof of tile 6, see below
+tile   6      ``clock_gate.sv:8``           update product gate always enabled       proved equivalent under the tile's port rules
+tile   10     ``tap_update.sv:315``         port data added during an update sweep   proved equivalent under the tile's port rules
+tile   17     ``tap_update.sv:185``         operand register ORed under a lead       proved equivalent under the tile's port rules
 tile   94     ``tap_tile.sv:104``           ``port_cmd`` loses its reset             proved equivalent under the tile's port rules
-tile   99     ``tap_mac.sv:240``            partial sum loaded on every product      survives, see below
-tile   109    ``tap_tile.sv:332``           read data also loaded on writes          survives, see below
+tile   99     ``tap_mac.sv:240``            partial sum loaded on every product      survives, the tile has no bench of its own
+tile   109    ``tap_tile.sv:332``           read data also loaded on writes          survives, the tile has no bench of its own
 =====  =====  ============================  =======================================  ==============================================
 
 The slave change moved the top's draw. Numbers 12 and 109 are those of the
@@ -242,36 +249,124 @@ releases at the same edge in both modes. The release check of
 
     ERROR resets: functional release later than scan in 1 of 14 phases, expected 10.00 for 2 clk_core edges
 
-Top 107 holds the update product's load enable in tile 3 high, which the
-command sets aside when its proof shows a change only with a clock gate's
-test pin raised. In ``ver-top`` that proof ended in 27.7 s of the 30 s CPU
-limit that the command gives it. In ``ver2-top`` it was stopped at the limit
-on the shared machine, so the mutant counted as a survivor. The proof reads
-the RTL and not the bench.
+Top 107 holds the update product's load enable in tile 3 high. Inside
+``tap_update`` that enable drives only the product register's clock gate,
+so the change is the same as tile 6, which is proved equivalent at the
+tile's ports under its port rules (see `Tile proofs`_). The tile's own
+assertions check those rules in all six tiles in each run of the top's
+bench. The command sets the mutant aside when its own proof shows a change
+only with a clock gate's test pin raised. In ``ver-top`` that proof ended in
+27.7 s of the 30 s CPU limit that the command gives it, and in ``ver2-top``
+it was stopped at the limit on the shared machine, so the command counted
+the mutant as a survivor there. No test can catch a change that never
+reaches the ports, so the command's figure is left as it is.
 
-The other tile survivors change nothing that the top's ports can show, which
-the previous records also found by analysis. Top-level runs can only catch what
-reaches the top's ports, so they stay. A bench of the tile's own ports would
-catch 99 and 109, because the interface manual says that the partial sum
-loads at A and that ``tap_rdata`` holds until the next read. Mutants 6, 10
-and 17 differ only when the tile's commands break its port rules (an
-overlapping sweep, or a tap access inside a sweep), which the tile's own
-assertions check in every run.
+Tile 99 loads the partial sum after every product of a filter sweep instead
+of at A, and tile 109 loads ``tap_rdata`` on tap writes as well as on reads.
+Both change the tile's outputs, and the interface manual (Merlot-DCE
+interface, section Tile ports) rules out both, because the partial sum loads at A and ``tap_rdata``
+holds until the next read. They change nothing that the top's ports show,
+which the previous records also found by analysis. The tile level has no
+bench of its own. ``designs/tap_tile.json`` names the top's bench with the
+tile at ``dut.u_tile0``, and a bench may not reach inside ``dut``, so
+neither rule can be checked at the tile's ports in the runs that the
+command makes for the tile. Both mutants stay survivors until the tile is
+given a bench of its own, either in ``designs/tap_tile.json`` or as an extra
+bench in ``signoff/tap_tile.toml``. An extra bench is not counted at a
+release.
 
-Tile 94 is proved by ``tb/proofs/tile_mutants.sh port_cmd``. The script
-builds a miter of the tile and of a copy with one change, made as the mutant
-draw makes it (here ``port_cmd`` loads ``tap_req`` at every edge with no
-reset). The original's schedule assertions are taken as assumptions, the
-start is all zeros, and every other input is free, scan inputs included.
-Yosys writes the miter as one AIGER model with a global clock, and ABC's
-``dprove`` proves it after signal correspondence has matched the registers of
-the two copies, in 7 to 13 minutes on the shared machine. The same miter
-under SymbiYosys with ``abc pdr`` alone was still undecided after 20
-minutes. For 6 (``product_gate``) and 10 (``port_only``) ``dprove`` ended
-undecided after 8 and 6 minutes, so both stay survivors. 17 was not tried.
-On 109 (``read_gate``), which does change ``tap_rdata`` at the tile's ports,
-the script stops within a second with "Networks are not equivalent", so the
-setup has been seen to fail on a bad input.
+Tile proofs
+-----------
+
+``tb/proofs/tile_mutants.sh`` proves a tile mutant equivalent at the tile's
+ports from a start of zeros, under the tile's port rules. Each change is made
+as the mutant draw makes it, every input is free (scan inputs included, so
+any clock gate may be opened), and Yosys writes the model as one AIGER file
+with a global clock. The port rules are the original's schedule assertions,
+taken as assumptions.
+
+For a mutant in the tile itself (``port_cmd``, ``read_gate``) the script
+builds a miter of two whole tiles, and ABC's ``dprove`` proves it after
+signal correspondence has matched the registers of the two copies. Tile 94
+(``port_cmd``) is proved this way in 11 min 23 s, where the K-step sweep of
+``dprove`` brought the miter from 3,667 registers to 1,587 before
+interpolation proved it. ABC folds the assumptions into the property, so
+signal correspondence can only match registers that agree in every
+reachable state, whether a rule was broken before or not. That is why the
+same miter was undecided for 6 and 10. Built by the previous script for
+``port_only`` (``build/proofs/old_port_only``), it kept 2,737 registers
+after the sweep of ``dprove``, which ended undecided after 274 s. One frame
+of ``scorr`` on the same miter, with the registers named from Yosys's map,
+left all 792 tap bits of the original copy unmatched, and with them the
+MAC's accumulators and the partial sums. The taps of the two copies do
+differ once a tap write has met an update sweep, which only the folded
+rules exclude.
+
+For a mutant in ``tap_update`` (``product_gate``, ``port_only``,
+``lead_operand``) the script builds one tile whose nets drive both its own
+``tap_update`` and the mutant's copy, and asserts that the two give the same
+next tap values. These are the block's only outputs, and the taps and the
+MAC load them only at an edge, so equal values make the mutant tile follow
+the original register for register. The rules are checked before every edge
+outside reset, and a state that breaks them can only be left through a
+reset, so this model assumes them in every state outside reset. The
+comparison needs five invariants of the original tile:
+
+=============================================  ==========================================================
+Invariant                                      Reason
+=============================================  ==========================================================
+an update pointer bit is set only with the     both pointers shift on the same clock, and an update
+sweep pointer bit of the same tap              enters only with a sweep
+either lead select equals ``sweep_cmd``        all three are registered from ``cmd_sweep``
+the operand registers are zero while update    the last product of a sweep selects no line entry, so the
+pointer bits 0 to ``TAPS - 2`` are clear       operand loads zero
+an update follows an edge at which the         the update pointer loads the product pointer at that edge
+product register was loaded
+after such an edge the product register        a shadow register loads the product at every edge, as the
+equals the shadow register                     mutant's ungated register does
+=============================================  ==========================================================
+
+A first job proves the invariants on the original tile alone with ABC's
+``pdr`` in about 5 s, with the schedule assertions as assumptions at the
+edges. A second job takes the rules and the invariants as constraints in
+every frame, and ABC's ``scorr -c`` then reduces the comparison to a
+constant, which ``dprove`` confirms (``UNSATISFIABLE``). Each ABC job is
+stopped after ``PROOF_SECONDS`` of wall time (1,800 s unless set, 900 s in
+these runs), which also bounds its CPU time since ABC runs on one thread.
+Each mutant took 61 to 66 s in all, most of it the two Yosys builds, in
+``build/proofs``:
+
+================  ====  ======================================================  ============
+Mutant            Tile  Why the outputs agree                                   Result
+================  ====  ======================================================  ============
+``product_gate``  6     the extra loads come outside updates, where the         proved, 66 s
+                        product is not used, and the operand they load is zero
+``port_only``     10    a tap write never meets an update sweep                 proved, 61 s
+``lead_operand``  17    the operand register is zero whenever a lead select is  proved, 63 s
+                        set, because a sweep never starts inside another
+``port_cmd``      94    ``port_cmd`` differs only while the tile is in reset    proved, 683 s
+================  ====  ======================================================  ============
+
+Each setup has been seen to fail on a bad input:
+
+* ``leak_pick`` is tile mutant 14 (bit 0 of the coarse leak select stuck at
+  1), which ``test=taps`` catches. The comparison job reports "Networks are
+  NOT EQUIVALENT" with the assertion failing in frame 3, 119 s in all.
+* With the third invariant stated over update pointer bits 1 to
+  ``TAPS - 1``, which is false, the invariant job gives a counterexample in
+  frame 3 within 0.2 s (a scratch copy in ``build/proofs/lemma_bad``).
+* ``read_gate`` is tile 109, which does change ``tap_rdata``. The two-tile
+  miter stops with "Networks are not equivalent" in frame 5, 21 s in all.
+
+A first choice of bad input for the comparison job, the lead select of bit 9
+inverted instead of forced, was still undecided after 219 s, because its
+product registers differ between the copies and each frame before the
+difference asks ABC to prove two multipliers equal.
+
+The proofs cover every input sequence that keeps the port rules, which the
+top's bench checks with the tile's assertions in every run, but which no
+proof shows for the top's sequencer. Top 11 is proved by
+``tb/proofs/feeder_read_pending.sh``, described above.
 
 Run time
 --------
@@ -300,6 +395,9 @@ The machine was shared with other jobs, which accounts for most of the
 spread. The runs stay well inside the 40 s that the bench check allows for
 all runs together. The tile's two runs take 5.3 s, and its mutant check
 241 s (170 s before).
+
+``tile.fn3`` took 88 s for the bench check, 119 s for coverage and 208 s for
+mutants, 3 min 28 s in all.
 
 Fault runs
 ----------
@@ -367,8 +465,9 @@ Not run or not met
   cycles, which holds for ``test=resets`` at the nominal clocks. It runs the
   core in scan mode with ``scan_en`` low. Shifting was not simulated.
 * The tile's coverage and mutants come from the top's bench. The tile has no
-  bench of its own, so its survivors 99 and 109 stay. The proofs of 6 and 10
-  ended undecided, and 17 was not tried.
+  bench of its own, so its survivors 99 and 109 stay.
+* The tile proofs assume the port rules. The top's sequencer is held to them
+  only by the tile's assertions in simulation.
 * The proofs are run by hand and are not part of CI. The command's own
   proofs do not decide these mutants, so its figures still count them as
   survivors.
