@@ -4,7 +4,7 @@ source flow/tap_tile/reports.tcl
 
 load_stage $build/5_2_chain.odb
 read_constraints $func_sdc
-corner_rc
+corner_rc $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -195,7 +195,7 @@ detailed_placement
 # so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_constraints $func_sdc
-corner_rc
+corner_rc $platform/setRC.tcl
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 

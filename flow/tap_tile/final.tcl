@@ -27,15 +27,7 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# extracted timing
-# The rules are nominal. adjust_rc sets the session's factor over the last
-# extraction, so one extraction serves every corner in turn.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach {corner scale} $corner_capacitance {
-  adjust_rc -cc_factor $scale -gndc_factor $scale
-  write_spef $build/6_final_$corner.spef
-  read_spef -corner $corner $build/6_final_$corner.spef
-}
+# extracted timing, the nominal SPEF and one for each corner
+corner_extract $platform/rcx_patterns.rules $build/6_final.spef
 stage_reports 6_final
 report_design_area

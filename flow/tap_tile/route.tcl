@@ -4,7 +4,7 @@ source flow/tap_tile/timing.tcl
 load_stage $build/6_2_grt.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
-corner_rc
+corner_rc $platform/setRC.tcl
 set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]

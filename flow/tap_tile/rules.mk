@@ -6,7 +6,7 @@ TILE_ORFS = $(TILE_BUILD)/orfs/results/ihp-sg13g2/tap_tile/base
 TILE_ORFS_REPORTS = $(TILE_BUILD)/orfs/reports/ihp-sg13g2/tap_tile/base
 TILE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TILE_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/$(TILE_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS)
-TILE_COMMON = $(TILE_FLOW)/settings.tcl $(TILE_SDC)
+TILE_COMMON = $(TILE_FLOW)/settings.tcl flow/common/corner_rc.tcl $(TILE_SDC)
 TILE_LATE = $(TILE_COMMON) $(TILE_FLOW)/timing.tcl $(TILE_FLOW)/reports.tcl
 
 .PHONY: tap_tile-synth tap_tile-floorplan tap_tile-scan tap_tile-pdn tap_tile-place \

@@ -62,11 +62,8 @@ set hold_margin 0.04
 # routing does, so the repair after the tree aims above zero.
 set cts_setup_margin 0.3
 
-# corners
-# Sign-off times the slow corner with the extraction rules' capacitance times
-# 1.12 and the fast corner with 0.88, and the stages after placement scale
-# their estimates and extractions alike.
-set corner_capacitance {slow 1.12 fast 0.88}
+# corners: capacitance scaled as sign-off scales it (corner_capacitance)
+source [file join [file dirname [info script]] .. common corner_rc.tcl]
 
 # global route
 # Metal5 carries no signals here, so Metal3 keeps the same adjustment as Metal4.
@@ -230,27 +227,3 @@ proc read_constraints {sdc} {
   source $platform/setRC.tcl
 }
 
-# the platform's wire estimates, capacitance scaled by corner
-proc corner_rc {} {
-  global platform corner_capacitance
-  set file [open $platform/setRC.tcl]
-  set lines [split [read $file] "\n"]
-  close $file
-  set scaled 0
-  foreach line $lines {
-    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-      foreach {corner scale} $corner_capacitance {
-        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-      }
-      incr scaled
-    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
-      foreach {corner scale} $corner_capacitance {
-        set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-      }
-      incr scaled
-    }
-  }
-  if {$scaled < 7} {
-    utl::error FLW 6 "only $scaled wire settings read from $platform/setRC.tcl"
-  }
-}
