@@ -16,7 +16,7 @@ load_constraints
 set_clock_wire_rc
 set_propagated_clock [all_clocks]
 if {[file exists $spef]} {
-  read_spef $spef
+  read_spef [corner_spef $spef $corner]
 } else {
   estimate_parasitics -placement
 }

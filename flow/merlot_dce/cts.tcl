@@ -292,6 +292,7 @@ foreach clock {clk_core hclk} {
       }
     }
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set latest_pin [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
     set inserted 0
     dict for {name pins} $groups {
       set late [tcl::mathfunc::max {*}[lmap pin $pins {dict get $arrivals [get_full_name $pin]}]]
@@ -305,7 +306,14 @@ foreach clock {clk_core hclk} {
         incr inserted $count
       }
     }
-    puts "clock balance $clock round $round latest [format %.3f $latest] inserted $inserted"
+    lassign [box_center [[sta::sta_to_db_pin [get_pins $latest_pin]] getBBox]] latest_x latest_y
+    puts [format "clock balance %s round %d latest %.3f at %s (%.1f, %.1f) inserted %d" $clock $round $latest \
+      $latest_pin [expr {$latest_x / $micron}] [expr {$latest_y / $micron}] $inserted]
+    if {$round == 0} {
+      set first_latest $latest
+    } elseif {$latest > $first_latest + $balance_rise_limit} {
+      error "clock balance of $clock does not converge: latest sink [format %.3f $latest] ns in round $round, [format %.3f $first_latest] ns in round 0"
+    }
     if {!$inserted && $round > 0} {
       break
     }

@@ -74,7 +74,5 @@ proc eco_finish {drc_file} {
 
 proc eco_extract {spef} {
   global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  corner_extract $platform_dir/rcx_patterns.rules $spef
 }

@@ -8,10 +8,15 @@ load_constraints
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells [lmap name $dont_use_cells {string cat */ $name}]]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-read_spef $build_dir/6_2_skew.spef
+read_corner_spef $build_dir/6_2_skew.spef
 
-# hold on the extracted wires, with the scan ports free as in the tree's stage
+# setup in functional operation, then hold with the scan ports free as in
+# the tree's stage, both on the extracted wires of every corner. Buffers are
+# not removed, since removing them inside an incremental global route
+# crashed the router at the global-route stage.
 eco_begin
+report_worst_slack -max -digits 3 > $report_dir/eco_setup_before.rpt
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

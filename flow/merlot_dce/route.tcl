@@ -25,9 +25,7 @@ check_antennas -report_file $report_dir/route_antennas.rpt
 global_connect
 
 write_db $build_dir/6_1_route.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_1_route.spef
-read_spef $build_dir/6_1_route.spef
+corner_extract $platform_dir/rcx_patterns.rules $build_dir/6_1_route.spef
 
 # routed figures
 set violations 0

@@ -8,7 +8,7 @@ TOP_ORFS = $(TOP_BUILD)/orfs/results/ihp-sg13g2/merlot_dce/base
 TOP_ORFS_REPORTS = $(TOP_BUILD)/orfs/reports/ihp-sg13g2/merlot_dce/base
 TOP_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS)
-TOP_COMMON = $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
+TOP_COMMON = $(TOP_FLOW)/settings.tcl flow/common/corner_rc.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)
 
 .PHONY: merlot_dce-synth merlot_dce-floorplan merlot_dce-scan merlot_dce-pdn merlot_dce-place merlot_dce-image \
   merlot_dce-chains merlot_dce-cts merlot_dce-groute merlot_dce-route merlot_dce-skew merlot_dce-eco merlot_dce-gds merlot_dce-route-image \

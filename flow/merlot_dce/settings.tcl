@@ -1,4 +1,5 @@
 set project_root [file normalize [file join [file dirname [info script]] .. ..]]
+source $project_root/flow/common/corner_rc.tcl
 set build_dir $project_root/build/merlot_dce
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -123,10 +124,28 @@ set balance_leaf_buffer sg13g2_buf_4
 set clock_gate_cell sg13g2_slgcp_1
 set balance_step 0.15
 set balance_rounds 6
+# Each round aims at the latest sink, so a buffer that legalization moves far
+# from its loads makes a later target and more buffers. A rise past this
+# stops the stage.
+set balance_rise_limit 0.3
 set hold_margin 0.05
 set skew_limit 0.6
 set neighbour_skew_limit 0.3
 set line_neighbours {u_tile0 u_tile1 u_tile1 u_tile2 u_tile3 u_tile4 u_tile4 u_tile5}
+# Useful skew at the post-route skew stage, in balance steps after the top's
+# latest register, by clock gate. The combiner's capture gate clocks the
+# partial-sum registers that end loop stage A+1, the tiles' outputs into the
+# combiner's adder: the build of 7b1b1d7 met that stage at sign-off with this
+# gate about 0.2 ns after the tiles' middle (+0.253 ns; -0.016 ns without).
+# The error gate clocks error_i/q, which end stage A+4, the longest adder of
+# the error unit, and launch into the tiles with about 2 ns to spare. Two
+# steps each keep the registers within the spread limit.
+set skew_useful_steps {u_combiner.u_gate_capture.u_cell 2 u_error.u_gate_error.u_cell 2}
+
+# repair on the routed database
+# Setup is repaired on the extracted wires ahead of hold, aiming above zero
+# since the ECO's own routes move the worst paths by a few tens of ps.
+set eco_setup_margin 0.08
 
 # repair
 # Extracted slews ran past the limit at the tile pins and their diodes with
@@ -151,6 +170,11 @@ proc load_timing {} {
   }
 }
 
+# The wire estimates stay nominal up to global route. Scaled by corner, they
+# brought 382 repair buffers at global route, whose reroute overflowed at the
+# combiner's west edge, where the same floorplan with nominal estimates
+# routed without overflow. The extractions after routing are scaled as
+# sign-off scales them.
 proc load_constraints {} {
   global func_sdc platform_dir
   read_sdc $func_sdc

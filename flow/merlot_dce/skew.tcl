@@ -8,7 +8,7 @@ load_constraints
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells [lmap name $dont_use_cells {string cat */ $name}]]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-read_spef $build_dir/6_1_route.spef
+read_corner_spef $build_dir/6_1_route.spef
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -52,9 +52,12 @@ proc clock_gate_of {pin} {
 # earliest and latest register of each branch on the extracted wires, at
 # the slow corner, with the delay that is to be added ahead of each gate
 proc branch_arrivals {gate_delays} {
-  global tile_delay tile_master
+  global tile_delay tile_master sram_master
   set range {}
   foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+      continue
+    }
     set branch [trunk_branch_of $pin]
     if {$branch eq ""} {
       error "[get_full_name $pin] is not below the trunk"
@@ -88,13 +91,17 @@ set skew_step 0.10
 # of the west strip by about 0.4 ns). Each gate gets as many buffers ahead
 # of its clock pin as keep its latest register at or before the top's
 # latest one, and no more than leave one step of setup slack on the paths
-# that its registers launch.
+# that its registers launch. The SRAMs' clock pins count for neither: they
+# are outside the registers' spread, and their own paths are timed as such.
+# (Counted, one SRAM 0.25 ns after the latest register set the target, and
+# every gate and tile was delayed toward it.) A gate listed for useful skew
+# then gets its extra steps.
 set top_latest 0
 set gate_late {}
 set gate_slack {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] eq $tile_master} {
+  if {[get_property $cell ref_name] in [list $tile_master $sram_master]} {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
@@ -113,26 +120,40 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
     }
   }
 }
+foreach gate [dict keys $skew_useful_steps] {
+  if {![dict exists $gate_late $gate]} {
+    error "useful skew names $gate, which clocks no register"
+  }
+}
 set gate_buffers {}
 set gate_delays {}
+set balance_delays {}
 dict for {gate late} $gate_late {
-  set buffers [expr {int(floor(($top_latest - $late) / $skew_step))}]
+  set balance [expr {max(0, int(floor(($top_latest - $late) / $skew_step)))}]
+  set buffers $balance
+  if {[dict exists $skew_useful_steps $gate]} {
+    incr buffers [dict get $skew_useful_steps $gate]
+  }
   if {[dict exists $gate_slack $gate]} {
     set buffers [expr {min($buffers, int(floor([dict get $gate_slack $gate] / $skew_step)) - 1)}]
+    set balance [expr {min($balance, $buffers)}]
   }
   if {$buffers > 0} {
     dict set gate_buffers $gate $buffers
     dict set gate_delays $gate [expr {$buffers * $skew_step}]
   }
+  if {$balance > 0} {
+    dict set balance_delays $gate [expr {$balance * $skew_step}]
+  }
 }
 
 # trunk branches
 # The branch that holds the latest register sets the target, the middle of
-# its own range once the gates have their buffers. Every other branch gets
-# the number of buffers that brings the middle of its range nearest to the
-# target, placed beside the branch's own buffer. A branch is only ever
-# delayed.
-set range [branch_arrivals $gate_delays]
+# its own range once the gates have their balance buffers (useful skew
+# aside). Every other branch gets the number of buffers that brings the
+# middle of its range nearest to the target, placed beside the branch's own
+# buffer. A branch is only ever delayed.
+set range [branch_arrivals $balance_delays]
 set latest_branch ""
 dict for {branch arrivals} $range {
   if {$latest_branch eq "" || [lindex $arrivals 1] > [lindex [dict get $range $latest_branch] 1]} {
