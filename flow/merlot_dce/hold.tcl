@@ -11,12 +11,12 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 read_corner_spef $build_dir/6_2_skew.spef
 
 # setup in functional operation, then hold with the scan ports free as in
-# the tree's stage, both on the extracted wires of every corner. Buffers are
-# not removed, since removing them inside an incremental global route
-# crashed the router at the global-route stage.
+# the tree's stage, both on the extracted wires of every corner. Setup is
+# repaired by sizing and pin swaps only: rebuffering here stopped with
+# RSZ-0074 (a tree from global routes that reach fewer pins than the net has).
 eco_begin
 report_worst_slack -max -digits 3 > $report_dir/eco_setup_before.rpt
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

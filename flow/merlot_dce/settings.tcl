@@ -143,8 +143,10 @@ set line_neighbours {u_tile0 u_tile1 u_tile1 u_tile2 u_tile3 u_tile4 u_tile4 u_t
 set skew_useful_steps {u_combiner.u_gate_capture.u_cell 2 u_error.u_gate_error.u_cell 2}
 
 # repair on the routed database
-# Setup is repaired on the extracted wires ahead of hold, aiming above zero
-# since the ECO's own routes move the worst paths by a few tens of ps.
+# Setup is sized on the extracted wires ahead of hold. The round's own
+# figures run ahead of the extraction after it: -0.386 ns sized to +0.102 ns
+# read -0.285 ns once routed again. A second round in the skew stage, with
+# a margin of 0.25 ns, read -0.531 ns at the end, so there is one round.
 set eco_setup_margin 0.08
 
 # repair
