@@ -138,9 +138,12 @@ pins or capture their output (``write_address``, ``read_pending``,
 registers of ``g_bank[*]``), the capture and ring clock gates, their fan-in
 and the tie cells of the SRAM pins. The channel is sized at 35% of their
 synthesized area. Placement raises them to about 40% and the tree with its
-hold repair to about 52%. The queue, its clock gate, the push stage and the
-overrun flag are left free and are placed between the channel and the
-first tile's delay-line pins, in the column gap or the spine. Without a
+hold repair to about 52%. The queue registers and their clock gate, with
+their fan-in, are held in the channel too, since placed freely part of the
+second feeder's queue went into the spine, more than 500 um from its SRAMs.
+They make each channel's rows 83 um tall instead of 45 um, which leaves
+249 um of rows below the column and widens the combiner's region to 680 um.
+The push stage and the overrun flag are left free. Without a
 feeder region the placer put each write counter (``write_count``, ten
 registers and their compare) in the west strip, 1.7 to 2.1 mm from its
 SRAMs, because it reaches the rest of the feeder by a single wire.

@@ -40,6 +40,14 @@ top, pin registers   global route   -0.141    -0.291    -0.481  0               
 top, RTL pass two    placement      -0.010    -0.010                           synth cells 7,919   ``top_rtl_changes.rst``
 top, clock second    sign-off PART  +0.206    0.000     +0.064  0         0                        ``top_clock.rst``
 top, signed off      sign-off PASS  +0.253    0.000     +0.055  0         0    cells 213,303       ``top_clock.rst``
+top, queue channel   sign-off FAIL  -0.594              +0.058  0         0                        ``top_regions.rst``
+top, scaled RC       global route   -5.906                      18                                 ``top_regions.rst``
+top, boxes at 50%    tree           stopped                                                        ``top_regions.rst``
+top, queue in gap    tree           stopped                                                        ``top_regions.rst``
+top, queue alone     placement      -1.257                                                         ``top_regions.rst``
+top, combiner 50%    global route                               43                                 ``top_regions.rst``
+top, sizing round    sign-off PART  -0.285              +0.052  0         0                        ``top_clock.rst``
+top, two rounds      route (flow)   -0.531              +0.052  0         0                        ``top_clock.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
@@ -59,9 +67,12 @@ Known weaknesses
   clock gate and by trunk branch), and its spread at the fast corner rose
   from 0.13 to 0.25 ns in that step. The tiles are balanced by the middle of
   their view's insertion range, not by the mean of their registers
-  (``top_clock.rst``). The gate balance aims at the top's single latest
-  register, which after the last route was an outlier, so the flat
-  clk_core skew fails (0.663 ns).
+  (``top_clock.rst``). Until the SRAMs' clock pins were left out, the gate
+  balance aimed at one of them, so the flat clk_core skew of the build of
+  7b1b1d7 fails (0.649 ns); a build of 8c8dd93 passes (0.519 ns).
+* The sizing round on the routed database reads its own result ahead of
+  the extraction that follows it (+0.102 ns in the round, -0.285 ns after
+  the route), and rebuffering there stops with RSZ-0074.
 * Synthesis at both levels and the tile's placement time the standard cells
   with the kit's Liberty release (0.1.4), while sign-off, the top's own
   stages and the tile's stages from the tree on read the ORFS platform's
@@ -95,5 +106,6 @@ Known weaknesses
   0.88 as sign-off does, but keeps nominal resistance at both corners.
 * The feeder queues were left outside the feeder regions in the build of
   7b1b1d7, and three queue registers of ``u_feeder1`` sit 513 um from their
-  SRAMs, which the floorplan check fails. The next commit puts the queues in
-  the regions (``top_regions.rst``).
+  SRAMs, which the floorplan check fails. Held in the channels since, they
+  push the combiner's box into the spine and stretch the error unit's
+  adder, and the top of this commit misses setup (``top_regions.rst``).

@@ -620,3 +620,56 @@ target, with the centre tap's late register brought back by its own
 branch, and the gain in setup at A+1 kept by the combiner's capture gate
 alone. That change was not made in this build, and the flat skew stays
 open in ``signoff/pending``.
+
+Skew stage without the SRAMs
+----------------------------
+
+The latest "register" that the gate balance aimed at in the build of
+7b1b1d7 was not a register: ``all_registers -clock_pins`` also returns the
+SRAMs' clock pins, and ``u_feeder1.g_bank[1].u_sram.u_macro/A_CLK`` arrived
+at 2.983 ns after the route, 0.25 ns after the latest register (2.736 ns).
+The SRAMs' pins are outside the skew limit, and their own paths are timed as
+such, so the stage now leaves them out of the target and of the branches'
+ranges. Two gates get useful skew on top of the balance, named in
+``flow/merlot_dce/settings.tcl``: the combiner's capture gate (stage A+1)
+and the error gate (stage A+4), two steps each.
+
+The flow's extractions after routing are now scaled by corner as sign-off
+scales them (``flow/common/corner_rc.tcl``). With nominal extraction the
+flow read -0.182 ns where sign-off read -0.594 ns on the same database; on
+the scaled extraction the route stage of the rebuild read -0.594 ns. The
+skew and hold stages then size the worst setup paths on those wires before
+hold repair. Rebuffering there stopped with RSZ-0074, so the rounds size and
+swap pins only. A single round in the hold stage took the error unit's
+adder from -0.386 to +0.102 ns in its own estimate, and the route after it
+read -0.285 ns, so a first round runs in the skew stage and both aim
+0.25 ns above zero.
+
+The flat checks were run on the build with both rounds (``signoff run
+--only parasitics`` into ``build/signoff/merlot_dce.par``, then
+``make timing-checks`` on it). Its skew stage is the one of this commit, so
+the skew figures stand for it; its setup figure is that of the second
+round:
+
+The build of commit 8c8dd93 (one round, 8 threads) was checked the same
+way, with ``signoff run --only parasitics,slack`` into
+``build/signoff/merlot_dce.head``:
+
+=========================================  ============  =====================  =====================
+Figure                                     7b1b1d7       both sizing rounds     8c8dd93, one round
+=========================================  ============  =====================  =====================
+flat clk_core skew, slow                   0.649 ns      0.518 ns               0.519 ns
+flat clk_core skew, typical                0.448 ns      0.380 ns               0.381 ns
+flat clk_core skew, fast                   0.350 ns      0.293 ns               0.295 ns
+neighbour skew, worst                      0.301 ns      0.188 ns               0.190 ns (tile 3 to 4)
+flat setup, func slow                      +0.185 ns     -0.531 ns (A+4)        -0.285 ns (A+4)
+flow's setup after the last round, slow    +0.504 ns     -0.531 ns              -0.285 ns
+sign-off setup, func slow                  +0.253 ns     not run                -0.285 ns, 7 endpoints
+flat hold, worst                           +0.061 ns     +0.051 ns              +0.051 ns
+=========================================  ============  =====================  =====================
+
+The skew check passes with the stage of this commit. The flow's figure now
+equals the flat check's and sign-off's on the same database, where it read
+0.25 ns better than sign-off before the extractions were scaled. Setup is
+not met: the sizing round takes A+4 from -0.386 to -0.285 ns, and A+1 ends
+at -0.024 ns. Sign-off's other checks were not run on this build.

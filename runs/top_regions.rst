@@ -445,3 +445,43 @@ and sign-off's slack check missed setup by 0.594 ns on 52 endpoints,
 ``u_error.stage_rows_i`` into ``u_error.error_i`` (A+4), where the build of
 7b1b1d7 had +0.253 ns over the whole top. Its paths were not read before
 the stop, and the miss stands in ``signoff/pending``.
+
+Queues in the channel, second look
+----------------------------------
+
+The sign-off miss of that rebuild comes from placement. With the queues and
+their fan-in in the channels, each channel has 83 um of rows instead of
+45 um, 249 um of rows are left below the column instead of 325 um, and the combiner's box, sized at 45% of its members' area, is
+680 um wide instead of 522 um. The error unit spread over 590 um of it
+(327 um before), and the adder of stage A+4 took wire loads of 15 to 60 fF
+per stage where the build of 7b1b1d7 had 6 to 19 fF: its data path grew
+from 3.9 to 6.6 ns. The flow read -0.182 ns on the same path and sign-off
+-0.594 ns, since the flow's extraction was nominal while sign-off scales
+the capacitance by 1.12 at the slow corner.
+
+Five floorplans were tried on the rebuilt top with 8 threads, each stopped
+at the stage that showed its fault:
+
+===============================================  ===============  ==================================================
+Floorplan                                        Stopped at       Fault
+===============================================  ===============  ==================================================
+as 8e82299, estimates scaled by corner           global route     382 repair buffers; 18 overflows after the
+                                                                  reroute, at the combiner's west edge (x 1830 um)
+channels and combiner's box at 50%               tree             channel 64% full at placement; the balancing's
+                                                                  target rose from 2.70 to 5.12 ns in five rounds
+queue registers in the column gap beside the     tree             the gap rows beside the SRAM pin rows were taken,
+tile's line inputs                                                an SRAM's clock buffers went 0.23 to 0.65 ns late
+                                                                  and the balancing did not converge; sized at 50%,
+                                                                  the queue's own tree could not be legalized
+queue registers alone in the channel             placement        combiner's box 607 um wide, -1.257 ns (A+2,
+                                                                  ``sum_i`` into ``held_modulus_i``, ideal clocks)
+as 8e82299, combiner's box at 50% (612 um)       global route     43 overflows along x 1872 um, before repair
+===============================================  ===============  ==================================================
+
+The floorplan of 8e82299 therefore stays, with nominal estimates up to
+global route, and the timing is closed on the routed database: the
+extractions after routing are scaled by corner as sign-off scales them,
+and the skew and hold stages size the worst paths on them (see
+``top_clock.rst``, section Skew stage without the SRAMs). The tree stage now
+stops when its balancing target rises by more than 0.3 ns, which ended two
+of the runs above within minutes.

@@ -13,15 +13,16 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 The build of commit 7b1b1d7 is **signed off by the sign-off command** at
 both levels: `signoff run` gives SIGNOFF PASS for `tap_tile` (28 checks)
-and for `merlot_dce` (30 checks, drc, lvs and the tile's own run included).
-The commit after it holds the feeder queues in their regions, which the
-floorplan check needs, and its top misses setup again (see below). The project's own checks
-across the hierarchy do not all pass yet: flat timing misses by 0.040 ns
-inside the tiles, the flat clk_core skew is 0.663 ns against 0.6 ns, and the
-loop's worst stage follows the flat miss. These three stand in
-`signoff/pending` under the scripts' own keys, so the design as a whole is
-not yet signed off. `make signoff` has not yet been run in one piece from a
-clean checkout.
+and for `merlot_dce` (30 checks, drc, lvs and the tile's own run included),
+and on that build the flat timing and loop checks pass. Its flat clk_core
+skew (0.649 ns against 0.6 ns) does not, and its floorplan check fails on
+three feeder-queue registers 513 um from their SRAMs. The design at this
+commit holds those queues in their channels and is **not signed off**: the
+tile is unchanged (a rebuild gives the same netlist and views), and the top
+now passes the skew check (0.519 ns), but it misses setup by 0.285 ns at the
+error unit's A+4 adder (sign-off's slack check on a build of commit
+8c8dd93). The open items stand in `signoff/pending`. `make signoff` has not been run in one piece from a
+clean checkout, and no release is tagged.
 
 ## Targets and results
 
@@ -30,16 +31,13 @@ as rebuilt in `runs/tile_route.rst`, the top from synthesis to GDS
 (`runs/top_clock.rst`, `runs/top_regions.rst`, `runs/top_rtl_changes.rst`),
 the whole sign-off runs `signoff run signoff/tap_tile.toml` and
 `signoff run signoff/merlot_dce.toml` (both with `--record`, figures in
-`runs/signoff.csv`), and the own checks run on those runs' outputs.
+`runs/signoff.csv`), and the own checks run on those runs' outputs, the
+flat checks again at commit 3f5a089 with the Liberty that sign-off reads.
 Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and the fast
 corner (1.32 V, -40 C) with minimum RC, 5% derate and the specification's
-uncertainties, on extracted parasitics. Commit 8e82299 then keeps each
-feeder's queue in its feeder region, which the floorplan check asks for
-(three queue registers lay 513 um from their SRAMs in the build of
-7b1b1d7). It changes the top's placement: a rebuild of the top with it (8
-threads) missed setup at sign-off by 0.594 ns on 52 endpoints at the error
-unit's second stage (A+4), listed in `signoff/pending`, so the figures
-below are those of 7b1b1d7 and the design at this commit is not signed off.
+uncertainties, on extracted parasitics. The top of this commit differs in
+placement (feeder queues in their channels) and in its post-route stages;
+its figures are in the last row and in `runs/top_regions.rst`.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -49,10 +47,10 @@ below are those of 7b1b1d7 and the design at this commit is not signed off.
 | hold, top | slack not negative | +0.055 ns (fast), +0.090 ns (slow) | same | met |
 | port-register skew, top | 0.5 ns | 0.425 ns | same | met |
 | slew, capacitance, fanout | 1.0 ns, Liberty limits, 8 | no pin over, both modes | sign-off `electrical` | met |
-| flat setup and hold across both levels | slack not negative | setup -0.040 ns func slow (102 endpoints inside the tiles), hold +0.005 ns slow, +0.038 ns fast | `make timing-flat` | open (pending) |
-| clk_core skew, top and all tiles | 0.6 ns | 0.663 ns slow, 0.462 ns typical, 0.363 ns fast; hclk 0.173 ns | `make timing-skew` | open (pending) |
-| neighbour skew on the delay line | 0.3 ns | 0.301 ns slow (feeder0 to tile 0, launch later), tile to tile at most 0.200 ns | `make timing-skew` | open (pending) |
-| adaptation loop, worst stage | slack not negative | -0.040 ns at the tile's coefficient stage (the flat miss); the loop's own paths at least +0.025 ns setup (A+1), +0.122 ns hold; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | open (pending) |
+| flat setup and hold across both levels | slack not negative | setup +0.185 ns func slow, hold +0.071 ns slow, +0.061 ns fast (with the kit's Liberty release 0.1.4: -0.040 ns) | `make timing-flat` | met on 7b1b1d7 |
+| clk_core skew, top and all tiles | 0.6 ns | 7b1b1d7: 0.649 ns slow, 0.448 ns typical, 0.350 ns fast; 8c8dd93: 0.519, 0.381 and 0.295 ns; hclk 0.162 ns | `make timing-skew` | met on 8c8dd93, open on 7b1b1d7 |
+| neighbour skew on the delay line | 0.3 ns | 7b1b1d7: 0.301 ns slow (feeder0 to tile 0, launch later); 8c8dd93: 0.190 ns (tile 3 to tile 4) | `make timing-skew` | met on 8c8dd93 |
+| adaptation loop, worst stage | slack not negative | +0.185 ns at the tile's coefficient stage; the loop's own paths at least +0.025 ns setup (A+1), +0.122 ns hold; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met on 7b1b1d7 |
 | adaptation loop length | at most 12 cycles | 9 cycles in steady traffic, 12 for a late pair | RTL assertion, bench `test=phase` | closed on RTL |
 | output rate | one every 28 cycles | 28 | bench `test=workload`, sign-off figure | closed |
 | IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.100% | sign-off `ir` | met |
@@ -62,11 +60,12 @@ below are those of 7b1b1d7 and the design at this commit is not signed off.
 | equivalence, RTL against netlist | every register and port matched | pass at both levels | sign-off `equiv`, `rtl` | met |
 | scan shift through every chain | every bit arrives | tile 1 chain of 1,740; top 8 chains (6 x 1,741, 887, 239) with 42 lockup latches, sum 11,572 | `make tap_tile-scan-shift merlot_dce-scan-shift` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` | met |
-| mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20, tile 27/30 and 17/20 | sign-off `mutants` | met |
+| mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20, tile 27/30 and 17/20; of the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, 99 and 109 need a bench at the tile's ports | sign-off `mutants` | met |
 | four-state reset check | no unknown control output | PASS | `make xcheck` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
 | cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,481 top | sign-off figures | recorded |
 | power, workload | none set | 77.0 mW at the typical corner: six tiles 72.4 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; clock tree 35%, registers 30%, logic 35%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
+| setup, top of this commit | slack not negative | 8c8dd93: -0.285 ns func slow on 7 endpoints at A+4 (`u_error.stage_rows_i` into `u_error.error_i`) and A+1 (-0.024 ns), hold +0.052 ns; flat and loop checks read the same -0.285 ns | `make merlot_dce-gds THREADS=8`, `signoff run --only parasitics,slack` | open (pending) |
 
 ## Closed and open
 
@@ -76,21 +75,28 @@ reset matrix at 100% line and branch coverage, constraints for both modes
 and levels, and the flow of both levels from ORFS synthesis through scan
 stitching with lockup latches, clock trees (the top's a trunk designed from
 the floorplan), routing, hold and skew ECO stages, antenna repair, fill, GDS
-and views. Both levels pass the sign-off command. The hand-off views
+and views. Both levels of 7b1b1d7 pass the sign-off command. The hand-off views
 (`make handoff`) are built from the signed-off top and checked.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-- Flat timing inside the tiles (-0.040 ns) and the flat clk_core skew
-  (0.663 ns). The top's post-route skew stage delays the clock gates toward
-  the latest ungated register of the centre tap, which widens the top's own
-  spread from 0.25 to 0.61 ns (`build/merlot_dce/reports`, `runs/top_clock.rst`).
-- Delay-line neighbour skew from feeder 0 into tile 0 (0.301 ns against 0.3).
+- Setup of the top at this commit (-0.285 ns at A+4). Holding
+  the feeder queues in their channels, as the floorplan check needs, makes
+  the combiner's box 680 um wide and stretches the error unit's adder; five
+  other floorplans failed earlier in the flow (`runs/top_regions.rst`), and
+  the sizing round on the routed database does not close it
+  (`runs/top_clock.rst`).
+- The flat clk_core skew of the signed-off build (0.649 ns) and its
+  delay-line neighbour skew from feeder 0 into tile 0 (0.301 ns against
+  0.3). The skew stage's target was an SRAM clock pin; with the SRAMs left
+  out, a build of 8c8dd93 gives 0.519 ns and 0.190 ns, but its top is not
+  signed off.
 - `make signoff` has not been run in one piece from a clean checkout, and
   no release has been tagged.
 - The hand-off SPEF scales the nominal extraction's capacitance to each
   corner as sign-off does, but keeps nominal resistance at both
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). The hand-off views are those of the build of
+  7b1b1d7.
 
 Known weaknesses are listed in `runs/README.rst`, among them the surviving
 mutants.
