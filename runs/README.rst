@@ -96,7 +96,10 @@ Known weaknesses
   (``u_tile3.u_update.product_load`` stuck at 1, whose proof by the sign-off
   command ran out of time on a busy machine), in the tile 3 of 30 and 3 of
   20. The project's own proofs show some of them equivalent, which the
-  sign-off figures do not count (``coverage.rst``). The mutant numbers
+  sign-off figures do not count (``coverage.rst``). The tile bench
+  ``tb/tile_tb.sv`` catches tile mutants 99 and 109, which leaves 3 of 30
+  and 1 of 20 in the tile, all proved equivalent, but it is an extra bench,
+  which a release run does not count. The mutant numbers
   change with the RTL, since the draw follows its text.
 * The hand-written multipliers are shown equal to the specification's
   formulas by simulation (exhaustive for the MAC's coefficient and sample

@@ -1,7 +1,7 @@
 Coverage
 ========
 
-The testbench is measured by the sign-off command's coverage and mutant
+The testbenches are measured by the sign-off command's coverage and mutant
 checks at both levels::
 
     signoff run signoff/merlot_dce.toml --only design,bench,coverage,mutants --out build/signoff/top -j 4
@@ -9,9 +9,13 @@ checks at both levels::
 
 The top counts all twelve runs of ``design.json``. The tile is measured in
 the top's bench over the two runs of ``designs/tap_tile.json`` (``workload``
-and ``taps``), with its six instances counted as one. The bars are 90% of
-lines and of branches, 26 of 30 drawn mutants and 14 of 20 more in control
-logic.
+and ``taps``), with its six instances counted as one, and in its own bench
+``tb/tile_tb.sv`` over three runs (see `Tile bench`_). The tile bench is
+listed in ``signoff/tap_tile.toml`` as an extra bench, which the sign-off
+command counts for coverage and mutants in every run except a release. A
+``signoff run --release`` therefore judges the tile by the top's bench
+alone. The bars are 90% of lines and of branches, 26 of 30 drawn mutants
+and 14 of 20 more in control logic.
 
 The rows before and after the reset matrix were taken while the slave still
 held ``hreadyout`` low in reset, in a copy of the project under
@@ -23,9 +27,21 @@ project itself, with ``--only lock,design,bench,coverage,mutants``: the
 slave change with the same bench (``build/signoff/ver-top`` and
 ``ver-tile``), and then the check of the core's reset release
 (``build/signoff/ver2-top`` and ``ver2-tile``, see `Core reset release`_).
-The last tile row comes from ``build/signoff/tile.fn3``, run with the tile
-proofs of `Tile proofs`_ in place. Nothing that the top's bench uses changed
-for it, so the top was not run again.
+The tile row with the proofs comes from ``build/signoff/tile.fn3``, run
+with the tile proofs of `Tile proofs`_ in place. The row "tile, extra", with
+the tile bench added as an extra bench, comes from
+``build/signoff/tile.fn4``::
+
+    signoff run signoff/tap_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/tile.fn4 -j 3
+
+The row "tile, own only" counts the tile bench alone. It comes from a copy
+of the project under ``build/tilebench/alone/proj`` whose
+``designs/tap_tile.json``
+names ``tile_tb`` and its three runs as the tile's bench, in place of the
+top's, and whose ``signoff/tap_tile.toml`` has no extra bench
+(``--only design,bench,coverage,mutants --out build/signoff/alone -j 3``).
+Nothing that the top's bench uses changed for these rows, so the top was not
+run again.
 
 Results
 -------
@@ -42,6 +58,8 @@ top, release    691 of 691   242 of 242   29 of 30     19 of 20
 tile, slave     280 of 280   69 of 69     27 of 30     17 of 20
 tile, release   280 of 280   69 of 69     27 of 30     17 of 20
 tile, proofs    280 of 280   69 of 69     27 of 30     17 of 20
+tile, extra     280 of 280   69 of 69     27 of 30     19 of 20
+tile, own only  280 of 280   69 of 69     27 of 30     19 of 20
 ==============  ===========  ===========  ===========  ===========
 
 The RTL changes since the earlier rows add 24 lines and remove 2 branches
@@ -61,7 +79,11 @@ the project's own proof (see `Survivors`_), which the command's figures do
 not count. In ``tile.fn3`` the command still counts 6, 10 and 17 of the main
 draw and 94, 99 and 109 of the control draw as survivors. The project's
 proofs show 6, 10, 17 and 94 equivalent under the tile's port rules, so only
-99 and 109, both of the control draw, are open.
+99 and 109, both of the control draw, are open. In ``tile.fn4`` the tile
+bench catches 99 and 109, and the survivors left are 6, 10, 17 and 94. The
+tile bench alone gives the same counts and the same four survivors. The
+command's note in ``tile.fn4`` gives the design's own bench alone at 90.0%
+and 85.0% (27 of 30 and 17 of 20), which is what a release run counts.
 
 AHB-Lite reset
 --------------
@@ -197,8 +219,8 @@ tile   6      ``clock_gate.sv:8``           update product gate always enabled  
 tile   10     ``tap_update.sv:315``         port data added during an update sweep   proved equivalent under the tile's port rules
 tile   17     ``tap_update.sv:185``         operand register ORed under a lead       proved equivalent under the tile's port rules
 tile   94     ``tap_tile.sv:104``           ``port_cmd`` loses its reset             proved equivalent under the tile's port rules
-tile   99     ``tap_mac.sv:240``            partial sum loaded on every product      survives, the tile has no bench of its own
-tile   109    ``tap_tile.sv:332``           read data also loaded on writes          survives, the tile has no bench of its own
+tile   99     ``tap_mac.sv:240``            partial sum loaded on every product      caught by the tile bench, not at a release
+tile   109    ``tap_tile.sv:332``           read data also loaded on writes          caught by the tile bench, not at a release
 =====  =====  ============================  =======================================  ==============================================
 
 The slave change moved the top's draw. Numbers 12 and 109 are those of the
@@ -264,16 +286,147 @@ reaches the ports, so the command's figure is left as it is.
 Tile 99 loads the partial sum after every product of a filter sweep instead
 of at A, and tile 109 loads ``tap_rdata`` on tap writes as well as on reads.
 Both change the tile's outputs, and the interface manual (Merlot-DCE
-interface, section Tile ports) rules out both, because the partial sum loads at A and ``tap_rdata``
-holds until the next read. They change nothing that the top's ports show,
-which the previous records also found by analysis. The tile level has no
-bench of its own. ``designs/tap_tile.json`` names the top's bench with the
-tile at ``dut.u_tile0``, and a bench may not reach inside ``dut``, so
-neither rule can be checked at the tile's ports in the runs that the
-command makes for the tile. Both mutants stay survivors until the tile is
-given a bench of its own, either in ``designs/tap_tile.json`` or as an extra
-bench in ``signoff/tap_tile.toml``. An extra bench is not counted at a
-release.
+interface, section Tile ports) rules out both, because the partial sum loads
+at A and ``tap_rdata`` holds until the next read. They change nothing that
+the top's ports show, which the previous records also found by analysis.
+``designs/tap_tile.json`` names the top's bench with the tile at
+``dut.u_tile0``, and a bench may not reach inside ``dut``, so the top's runs
+cannot check either rule. The tile bench checks both at the tile's ports
+(see `Tile bench`_), and in ``tile.fn4`` its run ``test=adapt`` catches both.
+The extra bench is not counted at a release, so a release run still counts
+99 and 109 as survivors.
+
+Tile bench
+----------
+
+``tb/tile_tb.sv`` places ``tap_tile`` as ``dut`` and drives its ports alone,
+with the command timing of the interface manual (Merlot-DCE interface,
+section Tile ports). The inputs change at the falling edge of ``clk_core``.
+Inputs that no command samples in a cycle take random values, so a register
+that loads outside its strobe shows. ``scan_en`` and ``scan_mode`` are held
+low.
+
+A reference model in the bench holds the delay line, the taps, the partial
+sum and the read data, and every output is compared with it after every
+edge. A sweep taken at E is computed at ``T0 = E + 2`` from the taps left by
+all earlier accesses and from the line as it stands at that edge, which no
+shift may change until the sweep ends. For each tap k the model applies the
+update of the specification (section Tap update) with entry ``k + 2`` when
+``cmd_filter`` was set and entry k otherwise, then adds the product of the
+updated tap's coefficient and entry k (section Filter). The partial sum is
+due at ``A = E + TAPS + 3``. ``saturate``, ``sign_extend`` and
+``coefficient`` are taken from ``tb/merlot_model.sv``.
+
+=============  ===================================================================
+Check          Fails when
+=============  ===================================================================
+psum timing    ``psum_i`` or ``psum_q`` changes outside reset at an edge that is
+               not A of a filter sweep
+psum value     the partial sum differs from the model at A or after it
+read timing    ``tap_rdata`` changes outside reset at an edge that is not E + 1
+               of a read
+read value     ``tap_rdata`` differs from the model's tap. The message says
+               whether the tap was last written through the port or by a sweep.
+delay line     ``line_out0_*`` or ``line_out1_*`` differs from entry
+               ``TAPS - 2`` or ``TAPS - 1`` of the model's line
+reset          an output is not zero while ``rst_n`` is low
+sequence       a run ends with fewer than 20 partial sums, 10 of them within
+               range on both rails, 10 fused sweeps or 36 reads of a tap since
+               its write, or, except in ``test=adapt``, 5 update-only sweeps
+watchdog       the clock passes twice the run's length plus 10,000 edges
+=============  ===================================================================
+
+The stimulus keeps the tile's port rules, and the tile's own assertions
+check them in every run:
+
+* A sweep command comes at least ``TAPS + 1`` edges after the previous one.
+  No shift lands on ``E + 1`` to ``E + TAPS + 1`` of a sweep, and no tap
+  access on T0 to ``T0 + TAPS - 1``. Accesses at ``T0 - 1`` and at
+  ``T0 + TAPS`` are allowed. Each run makes more than 150 of each, counted
+  with a probe in a scratch copy of the bench
+  (``build/tilebench/probe_tb.sv``).
+* A fused sweep follows exactly one shift after the previous sweep, an
+  update-only sweep none, and a filter-only sweep zero to two.
+* Once a filter sweep has run since reset, an update sweep follows a filter
+  sweep with T0 from A + 1 to A + 12, the bound of the tile's loop
+  assertion. This is wider than the 9 to 12 cycles that the top's sequencer
+  gives, since the tile cannot tell the difference.
+* ``rst_n`` falls between edges, stays low for one to three edges with the
+  commands low, and rises between edges.
+
+Each run starts with a reset, writes both rails of every tap, reads them back
+in random order, runs 40,000 edges (286 us) and reads every tap at the end.
+Tap values are drawn from small, wide and extreme values (the rail limits,
+-1 and the coefficient's saturation point), samples and errors include their
+most negative and most positive codes, STEP covers 0 to 15 and LEAK is
+nonzero in a third of the sweeps.
+
+=================  ===========================================================
+Run                Stimulus
+=================  ===========================================================
+``test=port``      a tap access in 60% of the free edges, 40% of written taps
+``+seed=1``        wide or extreme, and sequences that read one rail, write
+                   the other rail and other taps, and read both again
+``test=adapt``     mostly fused sweeps with short gaps between them, and a tap
+``+seed=2``        access in 10% of the free edges
+``test=random``    the three kinds of sweep in equal shares, gaps of up to
+``+seed=3``        20 edges (80 in one sweep of ten), and a reset with a
+                   chance of 0.2% at every edge
+=================  ===========================================================
+
+The runs report these counts in ``tile.fn4``:
+
+=================  ======  =====  ======  ======  ===========  ======  ======  =========
+Run                Filter  Fused  Update  Resets  Partial      Writes  Reads   Reads of
+                   only           only            sums (in                     a written
+                                                  range)                       tap
+=================  ======  =====  ======  ======  ===========  ======  ======  =========
+``test=port``      825     531    283     0       1,356 (509)  2,882   3,870   552
+``test=adapt``     460     944    227     0       1,404 (931)  399     804     43
+``test=random``    658     357    365     58      981 (789)    1,544   3,170   185
+=================  ======  =====  ======  ======  ===========  ======  ======  =========
+
+The three runs take 0.35 to 0.63 s each in the sign-off command's builds.
+
+The partial-sum and read checks were seen to fail on mutants 99 and 109
+themselves, in the mutant check of ``tile.fn4``
+(``mutants/runs/99.log`` and ``mutants/runs/109.log``)::
+
+    ERROR adapt: psum changed from (0, 0) to (0, -4) at an edge that is not A of a filter sweep (after edge 142, 1028.4 ns)
+    ERROR adapt: tap_rdata changed from 0 to -5827 at an edge that is not E + 1 of a read (after edge 123, 892.8 ns)
+
+The same two changes, made by hand in copies of the RTL under
+``build/tilebench/m99`` and ``build/tilebench/m109``, fail each of the
+three runs with a line of the same kind. In the mutant check of the tile
+bench alone (``build/tilebench/alone/proj/build/signoff/alone``) each of the
+other value and timing checks
+gives the first failure of some mutant, for example the read value on
+mutant 100 (``port_write`` stuck at 1) and the delay line on mutant 107
+(``shift_cmd`` stuck at 1)::
+
+    ERROR adapt: tap_rdata 0, expected 3 (tap 8 rail 0 written at edge 33) loaded by the read (after edge 63, 464.2 ns)
+    ERROR adapt: line_out (-20, 3) (-61, 511), expected entries 16 and 17 (0, 0) (0, 0) (after edge 10, 85.7 ns)
+
+The remaining checks were seen to fail on bad inputs of their own, each in
+a scratch build under ``build/tilebench``. With the partial sum's reset
+branch holding the register instead of clearing it (``mreset``),
+``test=random`` reports the first reset that meets a nonzero sum, while the
+other two runs, which reset only at the start, pass::
+
+    ERROR random: psum (698, -653), expected (0, 0) after reset (after edge 553, 3963.8 ns)
+
+A run cut to 300 edges (``+edges=300``) fails the sequence check, and a copy
+of the bench that never ends (``hang_tb.sv``) is stopped by the watchdog::
+
+    ERROR port: bench sequence: too few sweeps, partial sums within range or read-backs to judge the tile (after edge 406, 2906.8 ns)
+    ERROR watchdog: 90001 clk_core edges without an end
+
+The tile bench alone meets both coverage bars (280 of 280 lines, 69 of 69
+branches) and both mutant bars (27 of 30 and 19 of 20), with the same
+survivors as with both benches, 6, 10, 17 and 94, which the proofs of
+`Tile proofs`_ show equivalent under the port rules. It can therefore stand
+as the tile level's bench by itself. ``designs/tap_tile.json`` still names
+the top's bench, whose runs also give the tile's power.
 
 Tile proofs
 -----------
@@ -399,6 +552,11 @@ all runs together. The tile's two runs take 5.3 s, and its mutant check
 ``tile.fn3`` took 88 s for the bench check, 119 s for coverage and 208 s for
 mutants, 3 min 28 s in all.
 
+``tile.fn4`` took 194 s for the bench check, 200 s for coverage and 336 s
+for mutants, while other jobs shared the machine. The tile bench alone took
+60 s, 64 s and 136 s in ``build/tilebench/alone``, with 1.2 s of simulation
+for its three runs.
+
 Fault runs
 ----------
 
@@ -464,8 +622,14 @@ Not run or not met
 * The release check relies on 14 ``clk_core`` cycles being 5 ``hclk``
   cycles, which holds for ``test=resets`` at the nominal clocks. It runs the
   core in scan mode with ``scan_en`` low. Shifting was not simulated.
-* The tile's coverage and mutants come from the top's bench. The tile has no
-  bench of its own, so its survivors 99 and 109 stay.
+* The tile bench is an extra bench, which ``signoff run --release`` does not
+  count. A release run's tile figures come from the top's bench alone (27 of
+  30 and 17 of 20), with 99 and 109 among the survivors, until
+  ``designs/tap_tile.json`` names the tile bench.
+* The tile bench holds ``scan_en`` and ``scan_mode`` low, so it reaches no
+  clock gate's test pin and no scan shift.
+* Gate-level simulation (``--only gatesim``) was not run with the tile
+  bench.
 * The tile proofs assume the port rules. The top's sequencer is held to them
   only by the tile's assertions in simulation.
 * The proofs are run by hand and are not part of CI. The command's own

@@ -80,3 +80,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chain is stitched after placement"
+
+# bench at the tile's own ports, which a release run does not count
+[[extra_bench]]
+top = "tile_tb"
+files = ["tb/merlot_model.sv", "tb/tile_tb.sv"]
+plusargs = ["+test=port +seed=1", "+test=adapt +seed=2", "+test=random +seed=3"]

@@ -60,7 +60,7 @@ its figures are in the last row and in `runs/top_regions.rst`.
 | equivalence, RTL against netlist | every register and port matched | pass at both levels | sign-off `equiv`, `rtl` | met |
 | scan shift through every chain | every bit arrives | tile 1 chain of 1,740; top 8 chains (6 x 1,741, 887, 239) with 42 lockup latches, sum 11,572 | `make tap_tile-scan-shift merlot_dce-scan-shift` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` | met |
-| mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20, tile 27/30 and 17/20; of the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, 99 and 109 need a bench at the tile's ports | sign-off `mutants` | met |
+| mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20; tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
 | four-state reset check | no unknown control output | PASS | `make xcheck` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
 | cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,481 top | sign-off figures | recorded |
@@ -70,8 +70,9 @@ its figures are in the last row and in `runs/top_regions.rst`.
 ## Closed and open
 
 Closed: the specification and interface manual, the RTL with its changes
-after freeze, the reference model and the twelve-run testbench with the
-reset matrix at 100% line and branch coverage, constraints for both modes
+after freeze, the reference model, the twelve-run testbench with the
+reset matrix at 100% line and branch coverage, the three-run bench at the
+tile's ports, constraints for both modes
 and levels, and the flow of both levels from ORFS synthesis through scan
 stitching with lockup latches, clock trees (the top's a trunk designed from
 the floorplan), routing, hold and skew ECO stages, antenna repair, fill, GDS
@@ -151,7 +152,7 @@ inputs changes (`scripts/stage.sh`).
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, reference model, planted-fault runs |
+| `tb/` | testbenches of the top and the tile, reference model, planted-fault runs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the own Tcl stages, by level |
 | `signoff/` | sign-off configurations, limits and the pending list |
