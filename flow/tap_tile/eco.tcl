@@ -32,6 +32,7 @@ set routed_slack [scene_slack slow max]
 if {$routed_slack >= 0.0} {
   puts [format "eco: setup met at %.3f ns on extracted parasitics, route kept" $routed_slack]
   file copy -force $build/6_3_route.odb $build/6_4_eco.odb
+  file copy -force $reports/6_3_route_drc.rpt $reports/6_4_eco_drc.rpt
   exit
 }
 
