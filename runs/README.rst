@@ -48,6 +48,15 @@ top, queue alone     placement      -1.257                                      
 top, combiner 50%    global route                               43                                 ``top_regions.rst``
 top, sizing round    sign-off PART  -0.285              +0.052  0         0                        ``top_clock.rst``
 top, two rounds      route (flow)   -0.531              +0.052  0         0                        ``top_clock.rst``
+top, A+4 prefix add  tree           stopped                                       322,481 synth       ``top_regions.rst``
+top, box by rows     placement      stopped                                                        ``top_regions.rst``
+top, box, old RTL    tree           stopped   +0.270 at placement                                  ``top_regions.rst``
+top, nested box      placement      stopped                                                        ``top_regions.rst``
+top, density 0.45    tree           stopped   +0.056 at placement                                  ``top_regions.rst``
+top, skew 3 and 4    sign-off PART  +0.031              +0.052  0         0                        ``top_clock.rst``
+top, floor by net    sign-off PART  +0.031              +0.021  0         0                        ``top_clock.rst``
+top, floor by reg    sign-off PART  -0.039              +0.051  0         0                        ``top_clock.rst``
+tile, clean build    sign-off PASS  +0.181    0.000     +0.033  0         0    die 427,966         ``tile_route.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by

@@ -311,6 +311,22 @@ Checks and their failing inputs
 
       [ERROR FLW-0052] 112 pins have no antenna data from the cells on their nets, the first clk_core
 
+Build from an empty build folder
+-------------------------------
+
+The tile was built from a fresh clone with an empty ``build/`` (``make
+tap_tile-gds tap_tile-views THREADS=8``). The first attempt stopped in the
+final stage, which read ``reports/6_4_eco_drc.rpt``: the ECO stage keeps a
+route that meets setup on its own extraction and had written no DRC report
+of its own, so only older builds had left that file behind. The ECO stage
+now keeps the route's report with the route (commit 720c155). The rebuild
+gives the same final netlist and the same abstract and Liberty views (md5)
+as the signed-off build, and ``signoff run signoff/tap_tile.toml
+--release`` on it gives SIGNOFF PASS (29 checks passed, lock included;
+frozen, macros, rebuilt, levels and faults not applicable). The release
+run counts the top's bench alone, so the tile's mutant figure is 27 of 30
+and 17 of 20 there, survivors 6, 10, 17, 94, 99 and 109.
+
 Not run or open
 ---------------
 

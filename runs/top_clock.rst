@@ -673,3 +673,54 @@ equals the flat check's and sign-off's on the same database, where it read
 0.25 ns better than sign-off before the extractions were scaled. Setup is
 not met: the sizing round takes A+4 from -0.386 to -0.285 ns, and A+1 ends
 at -0.024 ns. Sign-off's other checks were not run on this build.
+
+Useful skew within the spread
+-----------------------------
+
+On the build of 8c8dd93 both misses were a few tenths of a nanosecond at
+most, A+4 (-0.285 ns) and A+1 (-0.024 ns), and both capture gates launch
+into paths with more than a nanosecond to spare (``skew_branches.rpt``:
+1.28 ns after the capture gate into A+2, 1.10 ns after the error gate into
+the tiles). Their useful skew was raised by 0.1 ns steps. Each build ran
+from synthesis with 8 threads and was checked with ``signoff run --only
+parasitics,slack`` and ``make timing-checks``:
+
+=================================  =======  ========  =========  =========  ===========
+Figure (ns)                        8c8dd93  3 and 4   floor by   floor by   floor by
+                                            steps     leaf net   register   register, 4
+                                                                            and 4 steps
+=================================  =======  ========  =========  =========  ===========
+sign-off setup, func slow          -0.285   +0.031    +0.031     -0.039     -0.195
+sign-off hold                      +0.052   +0.052    +0.021     +0.051     +0.020
+flat setup, func slow              -0.285   +0.044    -0.060     -0.072     -0.195
+flat clk_core skew, slow           0.519    0.639     0.553      0.566      4.003
+loop's worst stage                 -0.285   +0.044    +0.011     -0.072     -0.195
+=================================  =======  ========  =========  =========  ===========
+
+With three steps on the capture gate and four on the error gate, setup is
+met at sign-off and in flat timing, but those registers become the latest
+of the clock (3.238 ns late arrival in flat timing) while the core reset
+synchronizer stays at 2.599 ns, so the spread is 0.639 ns against 0.6.
+
+Three builds added a floor to the skew stage, delaying every top register
+whose clock arrived more than the spread limit less one step before the
+latest, as far as the paths it launches allowed:
+
+* One buffer ahead of each early leaf net. A buffer that drives a leaf
+  net's wire and five clock pins added 0.2 ns, twice the step, and the
+  reset synchronizer's recovery path into the far end of tile 5's reset
+  tree fell to -0.060 ns in flat timing, where the top's own view through
+  the tile's Liberty had shown 0.387 ns.
+* A chain for each early register (152 buffers on 154 registers). Spread
+  and reset path came out as intended, but A+1 ended at -0.039 ns: the
+  route after the stage put three antenna diodes on the trunk's spine and
+  the capture clock arrived 0.05 ns earlier.
+* The same with a fourth step on the capture gate. The clocks of some
+  ``u_access.captured`` registers arrived at 6.5 ns after the stage's
+  route, and the spread read 4.0 ns. The cause was not traced.
+
+The floor was dropped. This commit keeps three and four steps without it,
+so setup is met and the flat clk_core skew stays open at 0.639 ns
+(``signoff/pending``). The route-to-route change of A+1 between builds
+that differ only after the tree (0.03 to 0.07 ns) is larger than the
+margin that remains there.

@@ -485,3 +485,45 @@ and the skew and hold stages size the worst paths on them (see
 ``top_clock.rst``, section Skew stage without the SRAMs). The tree stage now
 stops when its balancing target rises by more than 0.3 ns, which ended two
 of the runs above within minutes.
+
+Error unit's adder and the combiner's box
+-----------------------------------------
+
+The A+4 miss of the build of 8c8dd93 sits in a ripple carry. The six rows
+of ``u_error_tree_i`` end in ``carry_save_tree``'s ``+``, which ABC mapped
+as 22 NAND stages in series (``_06009_`` to ``_06400_`` in sign-off's
+``setup.rpt``, 6.5 ns of data path). Five runs tried to remove the cause in
+the RTL or in the floorplan, each with 8 threads unless noted, each stopped
+where its fault showed:
+
+==============================================  ==============  ===================================================
+Change                                          Stopped at      Fault
+==============================================  ==============  ===================================================
+A+4 rows reduced by ``carry_save_reduce`` and   tree            synthesis 316,764 -> 322,481 um2; combiner's box
+added in a 27-bit ``prefix_adder``                              722.88 um wide, 0.655 full at placement; legalizing
+                                                                moved cells up to 255 um and placement read
+                                                                -2.483 ns (A+2); DPL-0017 in the tree stage
+as above, and the box sized from the rows it    placement       832.32 um wide; DPL-0017 on the first
+really has (widened parts count only the spine                  legalization: 30,524 um2 of cells sat in the
+rows under the tiles)                                           46,600 um2 of rows at the box's west end
+RTL of this commit, box sized as above          tree            770.88 um wide, +0.270 ns at placement, box 0.548
+(4 threads)                                                     full; DPL-0017 on a port buffer after hold repair
+prefix adder, error unit in a box of its own    placement       DPL-0017 at once: the detailed placer gives each
+nested inside the combiner's                                    site to one region, so the inner group had none
+                                                                (the same database legalized with the outer region
+                                                                removed)
+prefix adder, box sized as above, placement     tree            +0.056 ns at placement, error registers within
+density 0.45 for 0.55                                           60 um of each other; the balancing's latest sink
+                                                                rose from 2.600 to 2.990 ns (an SRAM clock pin,
+                                                                605 buffers in one round) and the stage stopped
+==============================================  ==============  ===================================================
+
+The prefix adder passed the function checks (``signoff run --only
+lock,design,bench,coverage,mutants``: bench 16 of 16, coverage and
+mutants passed) but was dropped with the floorplans that it needed. A
+group that the detailed placer cannot seat in one pass is handed to its
+brick placer, which starts from the box's corners and fails with DPL-0017
+on large groups, so a box that global placement packs to the target
+density at one end fails however much room the rest has. The floorplan of
+8e82299 stays, and the A+4 and A+1 paths are closed by the skew stage
+instead (``top_clock.rst``, section Useful skew within the spread).

@@ -138,9 +138,12 @@ set line_neighbours {u_tile0 u_tile1 u_tile1 u_tile2 u_tile3 u_tile4 u_tile4 u_t
 # combiner's adder: the build of 7b1b1d7 met that stage at sign-off with this
 # gate about 0.2 ns after the tiles' middle (+0.253 ns; -0.016 ns without).
 # The error gate clocks error_i/q, which end stage A+4, the longest adder of
-# the error unit, and launch into the tiles with about 2 ns to spare. Two
-# steps each keep the registers within the spread limit.
-set skew_useful_steps {u_combiner.u_gate_capture.u_cell 2 u_error.u_gate_error.u_cell 2}
+# the error unit, and launch into the tiles with about 2 ns to spare. With
+# two steps each the routed top missed setup by 0.285 ns at A+4 and by
+# 0.024 ns at A+1. Three and four steps meet setup, and make these
+# registers the latest of the clock, 0.64 ns after the core reset
+# synchronizer, over the 0.6 ns spread limit.
+set skew_useful_steps {u_combiner.u_gate_capture.u_cell 3 u_error.u_gate_error.u_cell 4}
 
 # repair on the routed database
 # Setup is sized on the extracted wires ahead of hold. The round's own
