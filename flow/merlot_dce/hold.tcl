@@ -20,6 +20,47 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffe
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# slew on the extracted wires
+# Buffering fails here as above, so the driver of each pin over the limit
+# takes the next drive strength of its cell. A feeder inverter (sg13g2_inv_4)
+# drove 800 um of wire to a buffer under tile 0 and reached it at 1.14 ns.
+set slew_file $report_dir/eco_slew.rpt
+for {set round 0} {$round < 3} {incr round} {
+  report_check_types -max_slew -violators > $slew_file
+  set source [open $slew_file]
+  set pins [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $source]]
+  close $source
+  set drivers {}
+  foreach {line pin} $pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  puts "eco slew round $round pins [expr {[llength $pins] / 2}] drivers [dict size $drivers]"
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem strength]} {
+      continue
+    }
+    set stronger {}
+    foreach cell [get_lib_cells -quiet */${stem}*] {
+      set candidate [get_name $cell]
+      if {[regexp "^${stem}(\\d+)\$" $candidate -> size] && $size > $strength && $candidate ni $dont_use_cells
+          && ($stronger eq "" || $size < [lindex $stronger 1])} {
+        set stronger [list $candidate $size]
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [get_cells $name] [lindex $stronger 0]
+    }
+  }
+}
+
 eco_finish $report_dir/route_drc.rpt
 
 # The database and DEF are written ahead of extraction, which drops the
