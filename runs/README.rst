@@ -57,11 +57,14 @@ top, skew 3 and 4    sign-off PART  +0.031              +0.052  0         0     
 top, floor by net    sign-off PART  +0.031              +0.021  0         0                        ``top_clock.rst``
 top, floor by reg    sign-off PART  -0.039              +0.051  0         0                        ``top_clock.rst``
 tile, clean build    sign-off PASS  +0.181    0.000     +0.033  0         0    die 427,966         ``tile_route.rst``
+top, e5a00cb         sign-off PASS  +0.043    0.000     +0.052  0         0    cells 213,696       ``top_clock.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
 ``make merlot_dce-image`` (``flow/merlot_dce/image.tcl``) and reduced to
 800 x 200 pixels with ImageMagick (``convert -resize 800x200 -colors 64``).
+``merlot_dce_route.png`` is the routed top of commit e5a00cb, drawn by
+``make merlot_dce-route-image`` and reduced the same way.
 
 Known weaknesses
 ----------------

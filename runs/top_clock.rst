@@ -724,3 +724,14 @@ so setup is met and the flat clk_core skew stays open at 0.639 ns
 (``signoff/pending``). The route-to-route change of A+1 between builds
 that differ only after the tree (0.03 to 0.07 ns) is larger than the
 margin that remains there.
+
+The build of commit e5a00cb (``make signoff THREADS=8`` in a fresh clone)
+repeats the figures of the three-and-four build: sign-off setup +0.043 ns
+at A+4, hold +0.052 ns, flat setup +0.043 ns and hold +0.051 ns, loop
++0.043 ns, clk_core skew 0.635 ns slow, 0.400 ns typical and 0.313 ns
+fast, neighbour skew at most 0.191 ns. Its first whole sign-off run, at
+86743a9, failed ``electrical`` on one pin (``wire1943/A``, 1.137 ns): a
+feeder inverter (``sg13g2_inv_4``) drove 800 um of wire to a buffer under
+tile 0. The ECO stage now gives the driver of each pin over the slew limit
+the next drive strength, and the run at e5a00cb passed all 30 design
+checks, ``record`` aside, which the ``--record`` run renewed.

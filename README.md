@@ -11,50 +11,49 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 ![routed top level](runs/merlot_dce_route.png)
 
-The build of commit 7b1b1d7 is **signed off by the sign-off command** at
-both levels: `signoff run` gives SIGNOFF PASS for `tap_tile` (28 checks)
-and for `merlot_dce` (30 checks, drc, lvs and the tile's own run included),
-and on that build the flat timing and loop checks pass. Its flat clk_core
-skew (0.649 ns against 0.6 ns) does not, and its floorplan check fails on
-three feeder-queue registers 513 um from their SRAMs. The design at this
-commit holds those queues in their channels and is **not signed off**: the
-tile is unchanged (a rebuild gives the same netlist and views), and the top
-now passes the skew check (0.519 ns), but it misses setup by 0.285 ns at the
-error unit's A+4 adder (sign-off's slack check on a build of commit
-8c8dd93). The open items stand in `signoff/pending`. `make signoff` has not been run in one piece from a
-clean checkout, and no release is tagged.
+At commit e5a00cb the **tile is signed off** and the **top passes every
+check of the sign-off command**; one own check is open. The figures come
+from a fresh clone whose `build/` started empty at commit 720c155, where
+the tile was built. `make signoff THREADS=8` ran there in one piece at
+86743a9, which built the top from synthesis, and again at e5a00cb, which
+redid the top from its ECO stage and every check: `signoff run` gives
+SIGNOFF PASS for `tap_tile` (29 checks), and for `merlot_dce` 30 checks
+pass and only `record` failed, because the figures had moved from the
+recorded ones (setup 0.253 -> 0.043 ns). The run with `--record` on the
+same database gives SIGNOFF PASS for `merlot_dce` (30 checks) and renewed
+`runs/signoff.csv`. Scan shift,
+flat timing (setup +0.043 ns, hold +0.051 ns), loop slack and current
+density pass. The flat clk_core skew is 0.635 ns against 0.6 ns at the slow
+corner, the cost of the useful skew that closes setup at A+1 and A+4
+(`signoff/pending`, `runs/top_clock.rst`). No release is tagged.
 
 ## Targets and results
 
-Figures come from commit 7b1b1d7, built with 8 threads: the tile's database
-as rebuilt in `runs/tile_route.rst`, the top from synthesis to GDS
-(`runs/top_clock.rst`, `runs/top_regions.rst`, `runs/top_rtl_changes.rst`),
-the whole sign-off runs `signoff run signoff/tap_tile.toml` and
-`signoff run signoff/merlot_dce.toml` (both with `--record`, figures in
-`runs/signoff.csv`), and the own checks run on those runs' outputs, the
-flat checks again at commit 3f5a089 with the Liberty that sign-off reads.
-Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and the fast
-corner (1.32 V, -40 C) with minimum RC, 5% derate and the specification's
-uncertainties, on extracted parasitics. The top of this commit differs in
-placement (feeder queues in their channels) and in its post-route stages;
-its figures are in the last row and in `runs/top_regions.rst`.
+Figures come from commit e5a00cb, built with 8 threads in a fresh clone
+(`build/` empty at commit 720c155, where the tile was built and passed
+`signoff run --release`; the top was built from synthesis at 86743a9 and
+its ECO stage onward again at e5a00cb), from `make signoff` and the
+`--record` run of the top on the same database. Sign-off times the slow
+corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V, -40 C)
+with minimum RC, 5% derate and the specification's uncertainties, on
+extracted parasitics.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
 | setup, every mode and corner, tile | slack not negative | +0.181 ns func slow, +18.0 ns shift | `signoff run signoff/tap_tile.toml` | met |
 | hold, every mode and corner, tile | slack not negative | +0.033 ns (fast) | same | met |
-| setup, top (tiles by their Liberty) | slack not negative | +0.253 ns func slow, +2.19 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
-| hold, top | slack not negative | +0.055 ns (fast), +0.090 ns (slow) | same | met |
+| setup, top (tiles by their Liberty) | slack not negative | +0.043 ns func slow (A+4, `u_error.error_i`), +0.902 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
+| hold, top | slack not negative | +0.052 ns (fast), +0.134 ns (slow) | same | met |
 | port-register skew, top | 0.5 ns | 0.425 ns | same | met |
 | slew, capacitance, fanout | 1.0 ns, Liberty limits, 8 | no pin over, both modes | sign-off `electrical` | met |
-| flat setup and hold across both levels | slack not negative | setup +0.185 ns func slow, hold +0.071 ns slow, +0.061 ns fast (with the kit's Liberty release 0.1.4: -0.040 ns) | `make timing-flat` | met on 7b1b1d7 |
-| clk_core skew, top and all tiles | 0.6 ns | 7b1b1d7: 0.649 ns slow, 0.448 ns typical, 0.350 ns fast; 8c8dd93: 0.519, 0.381 and 0.295 ns; hclk 0.162 ns | `make timing-skew` | met on 8c8dd93, open on 7b1b1d7 |
-| neighbour skew on the delay line | 0.3 ns | 7b1b1d7: 0.301 ns slow (feeder0 to tile 0, launch later); 8c8dd93: 0.190 ns (tile 3 to tile 4) | `make timing-skew` | met on 8c8dd93 |
-| adaptation loop, worst stage | slack not negative | +0.185 ns at the tile's coefficient stage; the loop's own paths at least +0.025 ns setup (A+1), +0.122 ns hold; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met on 7b1b1d7 |
+| flat setup and hold across both levels | slack not negative | setup +0.043 ns func slow, hold +0.051 ns fast, +0.134 ns slow | `make timing-flat` | met |
+| clk_core skew, top and all tiles | 0.6 ns | 0.635 ns slow, 0.400 ns typical, 0.313 ns fast; hclk met | `make timing-skew` | open (pending) |
+| neighbour skew on the delay line | 0.3 ns | 0.191 ns slow (tile 3 to tile 4, launch later) | `make timing-skew` | met |
+| adaptation loop, worst stage | slack not negative | +0.043 ns at A+4 (error register); every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
 | adaptation loop length | at most 12 cycles | 9 cycles in steady traffic, 12 for a late pair | RTL assertion, bench `test=phase` | closed on RTL |
 | output rate | one every 28 cycles | 28 | bench `test=workload`, sign-off figure | closed |
-| IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.100% | sign-off `ir` | met |
-| current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 17.2% of the limit (Metal1 rails) | `make power-density` | met |
+| IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.122% | sign-off `ir` | met |
+| current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 16.7% of the limit (Metal1 rails) | `make power-density` | met |
 | DRC, LVS | no violation | 0 and clean at both levels | sign-off `drc`, `lvs` | met |
 | antennas | no violation | 0 at both levels | sign-off `antenna` | met |
 | equivalence, RTL against netlist | every register and port matched | pass at both levels | sign-off `equiv`, `rtl` | met |
@@ -63,41 +62,36 @@ its figures are in the last row and in `runs/top_regions.rst`.
 | mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20; tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
 | four-state reset check | no unknown control output | PASS | `make xcheck` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
-| cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,481 top | sign-off figures | recorded |
-| power, workload | none set | 77.0 mW at the typical corner: six tiles 72.4 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; clock tree 35%, registers 30%, logic 35%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
-| setup, top of this commit | slack not negative | 8c8dd93: -0.285 ns func slow on 7 endpoints at A+4 (`u_error.stage_rows_i` into `u_error.error_i`) and A+1 (-0.024 ns), hold +0.052 ns; flat and loop checks read the same -0.285 ns | `make merlot_dce-gds THREADS=8`, `signoff run --only parasitics,slack` | open (pending) |
+| cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,523 top | sign-off figures | recorded |
+| power, workload | none set | 77.1 mW at the typical corner: six tiles 72.5 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; the split by group (clock tree 35%, registers 30%, logic 35%, SRAMs 0.2%) is that of the build of 7b1b1d7 (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
 
 ## Closed and open
 
 Closed: the specification and interface manual, the RTL with its changes
 after freeze, the reference model, the twelve-run testbench with the
 reset matrix at 100% line and branch coverage, the three-run bench at the
-tile's ports, constraints for both modes
-and levels, and the flow of both levels from ORFS synthesis through scan
-stitching with lockup latches, clock trees (the top's a trunk designed from
-the floorplan), routing, hold and skew ECO stages, antenna repair, fill, GDS
-and views. Both levels of 7b1b1d7 pass the sign-off command. The hand-off views
-(`make handoff`) are built from the signed-off top and checked.
+tile's ports, constraints for both modes and levels, and the flow of both
+levels from ORFS synthesis through scan stitching with lockup latches,
+clock trees (the top's a trunk designed from the floorplan), routing, hold,
+skew and slew ECO stages, antenna repair, fill, GDS and views. The tile
+passes `signoff run --release` on a build from an empty build folder. The
+top passes all 30 checks of the sign-off command that judge the design at
+e5a00cb, with its figures recorded.
 
 Open, each with its figure in `signoff/pending` and its cause in `runs/`:
 
-- Setup of the top at this commit (-0.285 ns at A+4). Holding
-  the feeder queues in their channels, as the floorplan check needs, makes
-  the combiner's box 680 um wide and stretches the error unit's adder; five
-  other floorplans failed earlier in the flow (`runs/top_regions.rst`), and
-  the sizing round on the routed database does not close it
-  (`runs/top_clock.rst`).
-- The flat clk_core skew of the signed-off build (0.649 ns) and its
-  delay-line neighbour skew from feeder 0 into tile 0 (0.301 ns against
-  0.3). The skew stage's target was an SRAM clock pin; with the SRAMs left
-  out, a build of 8c8dd93 gives 0.519 ns and 0.190 ns, but its top is not
-  signed off.
-- `make signoff` has not been run in one piece from a clean checkout, and
-  no release has been tagged.
-- The hand-off SPEF scales the nominal extraction's capacitance to each
-  corner as sign-off does, but keeps nominal resistance at both
-  (`doc/integration.rst`). The hand-off views are those of the build of
-  7b1b1d7.
+- The flat clk_core skew (0.635 ns against 0.6 ns at the slow corner). The
+  useful skew that meets setup at A+1 and A+4 makes the combiner's and the
+  error unit's registers the latest of the clock, against the core reset
+  synchronizer. With less useful skew the spread was 0.519 ns and setup
+  missed by 0.285 ns. Three builds that delayed the earliest registers
+  missed setup or broke the spread (`runs/top_clock.rst`).
+- No release is tagged. `signoff run --release` was run for the tile
+  only.
+- The hand-off views (`make handoff`) are those of the build of 7b1b1d7
+  and were not rebuilt from the database of e5a00cb. Their SPEF scales the
+  nominal extraction's capacitance to each corner as sign-off does, but
+  keeps nominal resistance at both (`doc/integration.rst`).
 
 Known weaknesses are listed in `runs/README.rst`, among them the surviving
 mutants.
