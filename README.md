@@ -25,7 +25,8 @@ same database gives SIGNOFF PASS for `merlot_dce` (30 checks) and renewed
 flat timing (setup +0.043 ns, hold +0.051 ns), loop slack and current
 density pass. The flat clk_core skew is 0.635 ns against 0.6 ns at the slow
 corner, the cost of the useful skew that closes setup at A+1 and A+4
-(`signoff/pending`, `runs/top_clock.rst`). No release is tagged.
+(`signoff/pending`, `runs/top_clock.rst`). `signoff run --release`
+passes at both levels. No release is tagged.
 
 ## Targets and results
 
@@ -86,12 +87,14 @@ Open, each with its figure in `signoff/pending` and its cause in `runs/`:
   synchronizer. With less useful skew the spread was 0.519 ns and setup
   missed by 0.285 ns. Three builds that delayed the earliest registers
   missed setup or broke the spread (`runs/top_clock.rst`).
-- No release is tagged. `signoff run --release` was run for the tile
-  only.
-- The hand-off views (`make handoff`) are those of the build of 7b1b1d7
-  and were not rebuilt from the database of e5a00cb. Their SPEF scales the
-  nominal extraction's capacitance to each corner as sign-off does, but
-  keeps nominal resistance at both (`doc/integration.rst`).
+- No release is tagged and the README has no release section, although
+  `signoff run --release` passes at both levels (the top at e5a00cb, 31
+  checks; the tile at 720c155, whose sources are those of e5a00cb).
+- The hand-off SPEF scales the nominal extraction's capacitance to each
+  corner as sign-off does, but keeps nominal resistance at both
+  (`doc/integration.rst`). The views were rebuilt from the database of
+  e5a00cb (`make handoff-views`, check PASS) and
+  `doc/integration_tables.rst` regenerated from them.
 
 Known weaknesses are listed in `runs/README.rst`, among them the surviving
 mutants.
