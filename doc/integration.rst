@@ -7,12 +7,16 @@ connect, time and test it, and how software brings the block up. Ports and
 registers are defined in the interface manual, the function and the frame
 schedule in the specification.
 
-The macro is not signed off. Every figure on this page comes from the routed
-database that the last sign-off runs judged (``build/merlot_dce/6_final.odb``,
-SHA-256 ``fb3cb6d7...``, with the tile database ``527f8a21...``), from those
-runs (``build/signoff/merlot_dce`` and ``build/signoff/tap_tile``), or from
-the views that ``make handoff`` wrote from that database. They will change
-when the macro is built again and are to be refreshed by the same commands.
+The sign-off command passes at both levels on the build of commit e5a00cb,
+with SIGNOFF PASS for the tile (``build/signoff/tap_tile``, 29 checks) and
+for the top (``build/signoff/merlot_dce.record``, 30 checks). They judged
+the routed top ``build/merlot_dce/6_final.odb`` (SHA-256 ``7af862c7...``)
+and the tile database (``31296eca...``). One target of the specification,
+which the project's own checks judge, is open (see `Open items`_). Every
+figure on this page comes from that database, from those runs and the own
+checks that ``make signoff`` ran on them, or from the views that
+``make handoff-views`` wrote from the same database. They will change when
+the macro is built again and are to be refreshed by the same commands.
 
 Hand-off views
 --------------
@@ -31,7 +35,8 @@ abstract              ``merlot_dce.lef``          ``write_abstract_lef``, then s
                                                   obstructions and antenna areas rewritten
                                                   (``scripts/handoff/abstract.tcl``)
 timing, slow          ``merlot_dce_slow.lib``     ``write_timing_model`` at 1.08 V, 125 C
-timing, fast          ``merlot_dce_fast.lib``     ``write_timing_model`` at 1.32 V, -40 C
+timing, fast          ``merlot_dce_fast.lib``     ``write_timing_model`` at 1.32 V, -40 C (the
+                                                  SRAMs by the kit's -55 C view, its only fast one)
 netlist               ``merlot_dce.v``            ``write_verilog`` of the routed top, fill removed
 parasitics            ``merlot_dce_slow.spef``,   OpenRCX on the routed top
                       ``merlot_dce_fast.spef``
@@ -41,14 +46,14 @@ constraints           ``merlot_dce.func.sdc``,    ``write_sdc`` from the project
 
 Parasitics are extracted once with the kit's OpenRCX rules
 (``IHP_rcx_patterns.rules``) and the cut resistances of the technology LEF.
-The rules are nominal only, and the installed extractor has no minimum or
-maximum set, so the corners are formed as the sign-off extraction forms
-them: every capacitance is scaled by 1.12 for the slow corner (maximum RC)
-and by 0.88 for the fast corner (minimum RC), the spread of the kit's
-minimum and maximum Magic rule sets. Resistance stays nominal at both
-corners, so the spread of wire resistance is not in the files. The totals,
-354.784 pF slow and 278.759 pF fast over 13,478 nets, equal those of the
-sign-off run.
+These rules are nominal only, so the corners are formed as the sign-off
+extraction forms them: every capacitance is scaled by 1.12 for the slow
+corner (maximum RC) and by 0.88 for the fast corner (minimum RC), the spread
+of the kit's minimum and maximum rule sets derived from Magic, which neither
+extraction reads. Resistance stays nominal at both corners, so the spread of
+wire resistance is not in the files. The totals,
+365.527 pF slow and 287.200 pF fast over 12,989 nets (``check.rpt`` of the
+views of e5a00cb), equal those of the sign-off run.
 
 Each Liberty view is written in an OpenROAD session that holds only its own
 corner, with that corner's SPEF, the functional constraints without their
@@ -104,18 +109,18 @@ Pins and clocks
 
 The inputs ``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]`` and
 ``hwdata[31:28]`` are not read by the slave, have no load and no antenna
-area, and may be driven or tied. ``clk_core`` and ``hclk`` each drive the
-root buffer of their tree and one delay buffer, whose gate area the pin
-carries.
+area, and may be driven or tied. ``clk_core`` drives only the root buffer of
+its trunk, and ``hclk`` the root buffer of its tree and one delay buffer,
+all ``sg13g2_buf_16``. Each clock pin carries the gate area of its buffers.
 
-=============  =========  ===========================================================
-Input          Frequency  Requirement
-=============  =========  ===========================================================
-``clk_core``   140 MHz    14 times the sample rate, from the front end's clock
-``hclk``       50 MHz     the fabric clock, asynchronous to ``clk_core``
-``rst_core_n``            low for at least 3 ``hclk`` and 2 ``clk_core`` cycles
-``hresetn``               low for at least 2 ``hclk`` cycles
-=============  =========  ===========================================================
+==============  =========  ===========================================================
+Input           Frequency  Requirement
+==============  =========  ===========================================================
+``clk_core``    140 MHz    14 times the sample rate, from the front end's clock
+``hclk``        50 MHz     the fabric clock, asynchronous to ``clk_core``
+``rst_core_n``             low for at least 3 ``hclk`` and 2 ``clk_core`` cycles
+``hresetn``                low for at least 2 ``hclk`` cycles
+==============  =========  ===========================================================
 
 Both resets may be asserted in any order and at any time. ``rst_core_n`` may
 also be released at any time, since the block synchronizes its release.
@@ -125,54 +130,76 @@ the first cycle after the release. In the ``shift`` mode both clocks run at
 25 MHz with ``scan_en`` and ``scan_mode`` high.
 
 The insertion delays in the table above are those the chip sees at the
-macro's clock pins. The flat skew of ``clk_core`` at the slow corner,
-0.924 ns, is over the specification's 0.6 ns and is an open item below. The
-spread between neighbouring tiles on the delay line stays within 0.28 ns at
-the slow corner.
+macro's clock pins, with the exception of the fast ``clk_core`` maximum
+given under `Open items`_. The skew check of the build of e5a00cb
+(``make timing-skew``, ``build/checks/clock_skew.rpt``) puts the flat skew of
+``clk_core`` at 0.635 ns at the slow corner, which is over the
+specification's 0.6 ns and is an open item below, and at 0.400 ns typical
+and 0.313 ns fast. Neighbours on the delay line (a feeder and its first
+tile, or two adjacent tiles) differ by at most 0.191 ns at the slow corner
+(tile 3 to tile 4, launch later), inside the 0.3 ns that the tiles' budgets
+allow.
 
 Port timing
 -----------
 
-=====================  ===========================================================
-Interface              Budget outside the macro
-=====================  ===========================================================
-sample inputs          2.9 ns input delay (the front end abuts)
-detector output        3.2 ns output delay
-AHB-Lite               11 ns input and output delay, ``hresetn`` release included
-scan ports, ``func``   2.5 ns input and output delay
-scan ports, ``shift``  10 ns input and output delay, a quarter of the 40 ns period
-=====================  ===========================================================
+=====================================  ===========================================================
+Interface                              Budget outside the macro
+=====================================  ===========================================================
+sample inputs                          2.9 ns input delay (the front end abuts)
+detector output                        3.2 ns output delay
+AHB-Lite                               11 ns input and output delay, ``hresetn`` release included
+``scan_en``, ``scan_mode``             2.5 ns input delay in both modes
+``scan_in``, ``scan_out``, ``func``    2.5 ns input and output delay
+``scan_in``, ``scan_out``, ``shift``   10 ns input and output delay, a quarter of the 40 ns period
+=====================================  ===========================================================
 
 The budgets count from the mean arrival of the clock at the macro's
 registers, so a chip that launches from or captures at a register outside
 the macro must add its own clock's offset from that arrival. The Liberty
-views hold the resulting setup, hold and clock-to-output arcs.
+views hold the resulting setup, hold and clock-to-output arcs. In the
+sign-off run of e5a00cb that mean is 2.675 ns for ``clk_core`` and 0.955 ns
+for ``hclk`` at the slow corner, and no register on a port path lies more
+than 0.153 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
+0.6 ns) from it.
 
 Scan
 ----
 
 Every flip-flop is a mux-D scan flip-flop in one of eight chains, each of a
-single clock domain, stitched by location after placement.
+single clock domain, stitched by location after placement. The chains of
+the build of e5a00cb (``reports/chains.rpt``) hold 11,572 flip-flops:
 
-=====  ============  ============  ========  ===============================
+=====  ============  ============  ========  ===================================
 Chain  ``scan_in``   ``scan_out``  Clock     Flip-flops
-=====  ============  ============  ========  ===============================
-0-5    ``[0]-[5]``   ``[0]-[5]``   clk_core  1,741 each (1,740 in tile N, 1
-                                             top register)
-6      ``[6]``       ``[6]``       clk_core  845 top registers
-7      ``[7]``       ``[7]``       hclk      244 top registers
-=====  ============  ============  ========  ===============================
+=====  ============  ============  ========  ===================================
+0-5    ``[0]-[5]``   ``[0]-[5]``   clk_core  1,741 each (the 1,740 of tile N,
+                                             then 1 top register)
+6      ``[6]``       ``[6]``       clk_core  887 top registers
+7      ``[7]``       ``[7]``       hclk      239 top registers
+=====  ============  ============  ========  ===================================
 
 In the ``shift`` mode both clocks run at 25 MHz (40 ns) with ``scan_en`` and
 ``scan_mode`` high. ``scan_mode`` enables every clock gate and connects the
-flip-flops' resets straight to ``rst_core_n`` and ``hresetn``, bypassing
-the reset synchronizers, so both resets must be held high by the tester
-while shifting. Shift is clocked on the rising edge of each chain's own
-clock. No chain crosses a clock domain, and no lockup latches are placed, so
-chains 0 to 6 rely on the hold repair of the ``clk_core`` tree across the
-tile boundaries (hold budgets in the constraints manual). The longest chain
-takes 1,741 shift cycles, 69.6 us at 25 MHz. ``make merlot_dce-scan-shift``
-shifts a pattern through every chain of the final netlist.
+``clk_core`` flip-flops' resets straight to ``rst_core_n``, bypassing the
+core reset synchronizer, and the ``hclk`` flip-flops take ``hresetn``
+directly in every mode, so both resets must be held high by the tester while
+shifting. Shift is clocked on the rising edge of each chain's own clock, and
+no chain crosses a clock domain.
+
+The chains hold 42 lockup latches (``sg13g2_dllrq_1``): 6 where chains 0 to
+5 leave their tile for the top register, 24 between registers whose clocks
+come from different clock gates or from a gate and the port, and 12 on hops
+longer than 200 um. Each latch is transparent while the launching register's
+clock is low, so the capturing flip-flop keeps half a shift period of hold
+against the skew between the branches. A latch adds no shift cycle, and the
+longest chain takes 1,741 shift cycles, 69.6 us at 25 MHz.
+
+``make merlot_dce-scan-shift`` shifts a pattern through every chain of the
+final netlists, and on the build of e5a00cb all eight chains passed. The
+simulation is zero-delay, so shift timing rests on static timing, where the
+sign-off run gives the ``shift`` mode +0.902 ns of setup at the slow corner
+and +0.052 ns of hold at the fast corner.
 
 Power
 -----
@@ -183,8 +210,12 @@ full height of the macro. The chip connects them from TopMetal2 with
 TopVia2 arrays wherever its straps cross them. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the macro.
 
-The workload draws 81.2 mW at the typical corner (``runs/power.rst``), about
-68 mA on each rail at 1.2 V, or 1.3 mA for each stripe when all are fed.
+The workload draws 77.1 mW at the typical corner in the sign-off run of
+e5a00cb, of which the six tiles take 72.5 mW, each counted with the
+12.07 mW of the tile's own run. That is about 64 mA on each rail at 1.2 V,
+or 1.2 mA for each stripe when all are fed. The Liberty views hold no power
+data. The split by group in ``runs/power.rst`` is that of an earlier build
+(77.0 mW).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -199,53 +230,80 @@ tile sees at most the sum of both figures.
 =====  ==========  ==========================  =========================  =========
 Level  Limit       VDD                         VSS                        Run
 =====  ==========  ==========================  =========================  =========
-tile   1.0%        0.063% (0.76 mV)            0.065% (0.78 mV)           tap_tile
-top    2.0%        0.169% (2.03 mV)            0.145% (1.74 mV)           merlot_dce
-sum    3.0%        0.233% (2.79 mV)            0.210% (2.52 mV)
+tile   1.0%        0.058% (0.70 mV)            0.066% (0.79 mV)           tap_tile
+top    2.0%        0.122% (1.46 mV)            0.107% (1.29 mV)           merlot_dce
+sum    3.0%        0.180% (2.16 mV)            0.173% (2.08 mV)
 =====  ==========  ==========================  =========================  =========
 
-The figures are the sign-off runs' static analysis at 1.2 V with the
-workload's power. The worst points of the two levels do not lie at the same
-place, so the sum is an upper bound.
+The figures are the static analysis at 1.2 V with the workload's power of
+the sign-off runs of e5a00cb (``build/signoff/tap_tile`` and
+``build/signoff/merlot_dce.record``). The worst points of the two levels do
+not lie at the same place, so the sum is an upper bound.
 
 The limits give the whole 3% to the macro, measured from its stripes, so the
 macro's figures hold only if the chip's grid brings the supply to every
 stripe as the analysis assumed: each of the 53 ``VDD`` and 54 ``VSS``
 stripes fed along its length, not at its ends alone. A chip that holds its
 own cells to the same 3% from its pads can spend on its grid what the macro
-leaves, 2.77% of each rail (33 mV) with the present figures, and must then
-keep every point of the macro's stripes within that drop. The allowance
-shrinks if a later build of the macro comes closer to its limits.
+leaves, 2.82% of ``VDD`` and 2.83% of ``VSS`` (34 mV) with the present
+figures, and must then keep every point of the macro's stripes within that
+drop. The allowance shrinks if a later build of the macro comes closer to
+its limits.
 
 Timing views and the loop
 -------------------------
 
 The specification's targets are checked by the sign-off command at the
-slow and fast corners with 5% derate on the routed, extracted layout. The
-loop's worst slack as recorded, stage by stage at both corners, is in
+slow, typical and fast corners with 5% derate on the routed, extracted
+layout. In the sign-off run of e5a00cb the top, with the tiles timed by
+their Liberty views, meets setup by 0.043 ns at the slow corner, on the
+error register of stage A+4 (``u_error.error_i``), and hold by 0.052 ns at
+the fast corner. Timed flat with the six tiles' own netlists and parasitics
+(``make timing-flat``, ``build/checks/flat_timing.rpt``), the macro meets
+setup by 0.043 ns on the same path and hold by 0.051 ns. The loop's worst
+slack as recorded, stage by stage at both corners, is in
 ``loop_slack.rst``.
 
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figure, and the run
-records in ``runs/`` give its cause.
+One target of the specification is open. It stands in ``signoff/pending``
+with its figure, and ``runs/top_clock.rst`` (section Useful skew within the
+spread) gives its cause. The sign-off command does not judge it, and the
+project's skew check (``make timing-skew``) fails on it.
 
-* Tile setup at the slow corner, -0.076 ns on nine update-loop endpoints.
-* Top setup at the slow corner, -0.422 ns on 30 endpoints in the combiner
-  and the error unit, and top hold, -0.430 ns slow and -0.215 ns fast, on
-  scan hops between far-apart clock branches.
-* Flat timing across both levels (setup -0.871 ns, hold -0.523 ns) and the
-  flat ``clk_core`` skew of 0.924 ns at the slow corner against 0.6 ns.
-* Port register skew (``u_input1.valid``, 0.519 ns against 0.5 ns) and
-  eleven slews over 1.0 ns at the slow corner.
-* The top's ``equiv`` and ``rtl`` checks (the tiles' ``scan_in`` tied in the
-  RTL, state machines re-encoded by synthesis) and its ``levels`` check,
-  which waits for the tile.
-* The SPEF holds nominal resistance at both corners, and the hand-off SDC
-  chooses its reference registers at the slow corner only.
+* The flat ``clk_core`` skew is 0.635 ns at the slow corner against the
+  specification's 0.6 ns (0.400 ns typical, 0.313 ns fast, from the skew
+  check of e5a00cb). The useful skew that meets setup at A+1 and A+4, three
+  0.1 ns steps on the combiner's capture gate and four on the error gate,
+  makes the combiner's registers the latest of the clock
+  (``u_combiner.sum_q[21]`` at 3.238 ns) against the core reset synchronizer
+  (2.603 ns). With two steps on each gate (build of 8c8dd93) the spread was
+  0.519 ns and setup missed by 0.285 ns. Every path inside the macro is
+  timed with these arrivals and meets setup and hold, so the spread misses
+  the specification's limit but fails no path.
+
+The views have the following limitations, which are not misses of the
+design but which the chip must allow for:
+
+* Resistance in the SPEF is nominal at both corners. The kit's OpenRCX
+  rules that the extraction reads are nominal only, so only the capacitance
+  is scaled (1.12 slow, 0.88 fast), exactly as the sign-off's own corner
+  extraction does, and the spread of wire resistance is in neither.
+* The hand-off SDC names reference registers chosen at the slow corner, and
+  the same registers stand for the mean arrival at the fast corner.
 * The abstract gives the gate and diffusion area of each pin, but no partial
   metal area for the wiring inside the macro.
+* In the fast Liberty view the ``max_clock_tree_path`` arc of ``clk_core``
+  (0.741 ns) is shorter than its ``min_clock_tree_path`` arc (1.072 ns) and
+  than every register arrival of the flat analysis of e5a00cb at that corner
+  (1.039 ns at the earliest), so it understates the fast insertion delay.
+  The view check compares the two corners, not the two arcs of one view, and
+  the cause in ``write_timing_model`` was not traced.
+* The standard cells are timed, in the views as in sign-off, with the ORFS
+  platform's copy of the kit's Liberty (revision 0.1.3). The kit's own
+  release (0.1.4) reads slower on the same database (``runs/README.rst``,
+  section Known weaknesses), while the macro's setup margin is 0.043 ns.
 
 Software bring-up
 -----------------
