@@ -7,11 +7,13 @@ connect, time and test it, and how software brings the block up. Ports and
 registers are defined in the interface manual, the function and the frame
 schedule in the specification.
 
-The sign-off command passes at both levels on the build of commit e5a00cb,
-with SIGNOFF PASS for the tile (``build/signoff/tap_tile``, 29 checks) and
-for the top (``build/signoff/merlot_dce.record``, 30 checks). They judged
-the routed top ``build/merlot_dce/6_final.odb`` (SHA-256 ``7af862c7...``)
-and the tile database (``31296eca...``). One target of the specification,
+This page describes release 1.0. The sign-off command passes at both levels
+on the build of commit 0e2d68d from an empty build folder, whose design
+sources are those of the release, with SIGNOFF PASS for the tile
+(``build/signoff/tap_tile``, 29 checks) and for the top
+(``build/signoff/merlot_dce``, 31 checks). They judged the routed top
+``build/merlot_dce/6_final.odb`` (SHA-256 ``7af862c7...``) and the tile
+database (``66fdd483...``). One target of the specification,
 which the project's own checks judge, is open (see `Open items`_). Every
 figure on this page comes from that database, from those runs and the own
 checks that ``make signoff`` ran on them, or from the views that
@@ -53,7 +55,7 @@ of the kit's minimum and maximum rule sets derived from Magic, which neither
 extraction reads. Resistance stays nominal at both corners, so the spread of
 wire resistance is not in the files. The totals,
 365.527 pF slow and 287.200 pF fast over 12,989 nets (``check.rpt`` of the
-views of e5a00cb), equal those of the sign-off run.
+views of 0e2d68d), equal those of the sign-off run.
 
 Each Liberty view is written in an OpenROAD session that holds only its own
 corner, with that corner's SPEF, the functional constraints without their
@@ -131,7 +133,7 @@ the first cycle after the release. In the ``shift`` mode both clocks run at
 
 The insertion delays in the table above are those the chip sees at the
 macro's clock pins, with the exception of the fast ``clk_core`` maximum
-given under `Open items`_. The skew check of the build of e5a00cb
+given under `Open items`_. The skew check of the build of 0e2d68d
 (``make timing-skew``, ``build/checks/clock_skew.rpt``) puts the flat skew of
 ``clk_core`` at 0.635 ns at the slow corner, which is over the
 specification's 0.6 ns and is an open item below, and at 0.400 ns typical
@@ -158,7 +160,7 @@ The budgets count from the mean arrival of the clock at the macro's
 registers, so a chip that launches from or captures at a register outside
 the macro must add its own clock's offset from that arrival. The Liberty
 views hold the resulting setup, hold and clock-to-output arcs. In the
-sign-off run of e5a00cb that mean is 2.675 ns for ``clk_core`` and 0.955 ns
+sign-off run of 0e2d68d that mean is 2.675 ns for ``clk_core`` and 0.955 ns
 for ``hclk`` at the slow corner, and no register on a port path lies more
 than 0.153 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
 0.6 ns) from it.
@@ -168,7 +170,7 @@ Scan
 
 Every flip-flop is a mux-D scan flip-flop in one of eight chains, each of a
 single clock domain, stitched by location after placement. The chains of
-the build of e5a00cb (``reports/chains.rpt``) hold 11,572 flip-flops:
+the build of 0e2d68d (``reports/chains.rpt``) hold 11,572 flip-flops:
 
 =====  ============  ============  ========  ===================================
 Chain  ``scan_in``   ``scan_out``  Clock     Flip-flops
@@ -196,7 +198,7 @@ against the skew between the branches. A latch adds no shift cycle, and the
 longest chain takes 1,741 shift cycles, 69.6 us at 25 MHz.
 
 ``make merlot_dce-scan-shift`` shifts a pattern through every chain of the
-final netlists, and on the build of e5a00cb all eight chains passed. The
+final netlists, and on the build of 0e2d68d all eight chains passed. The
 simulation is zero-delay, so shift timing rests on static timing, where the
 sign-off run gives the ``shift`` mode +0.902 ns of setup at the slow corner
 and +0.052 ns of hold at the fast corner.
@@ -211,7 +213,7 @@ TopVia2 arrays wherever its straps cross them. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the macro.
 
 The workload draws 77.1 mW at the typical corner in the sign-off run of
-e5a00cb, of which the six tiles take 72.5 mW, each counted with the
+0e2d68d, of which the six tiles take 72.5 mW, each counted with the
 12.07 mW of the tile's own run. That is about 64 mA on each rail at 1.2 V,
 or 1.2 mA for each stripe when all are fed. The Liberty views hold no power
 data. The split by group in ``runs/power.rst`` is that of an earlier build
@@ -236,8 +238,8 @@ sum    3.0%        0.180% (2.16 mV)            0.173% (2.08 mV)
 =====  ==========  ==========================  =========================  =========
 
 The figures are the static analysis at 1.2 V with the workload's power of
-the sign-off runs of e5a00cb (``build/signoff/tap_tile`` and
-``build/signoff/merlot_dce.record``). The worst points of the two levels do
+the sign-off runs of 0e2d68d (``build/signoff/tap_tile`` and
+``build/signoff/merlot_dce``). The worst points of the two levels do
 not lie at the same place, so the sum is an upper bound.
 
 The limits give the whole 3% to the macro, measured from its stripes, so the
@@ -255,7 +257,7 @@ Timing views and the loop
 
 The specification's targets are checked by the sign-off command at the
 slow, typical and fast corners with 5% derate on the routed, extracted
-layout. In the sign-off run of e5a00cb the top, with the tiles timed by
+layout. In the sign-off run of 0e2d68d the top, with the tiles timed by
 their Liberty views, meets setup by 0.043 ns at the slow corner, on the
 error register of stage A+4 (``u_error.error_i``), and hold by 0.052 ns at
 the fast corner. Timed flat with the six tiles' own netlists and parasitics
@@ -274,14 +276,16 @@ project's skew check (``make timing-skew``) fails on it.
 
 * The flat ``clk_core`` skew is 0.635 ns at the slow corner against the
   specification's 0.6 ns (0.400 ns typical, 0.313 ns fast, from the skew
-  check of e5a00cb). The useful skew that meets setup at A+1 and A+4, three
+  check of 0e2d68d). The useful skew that meets setup at A+1 and A+4, three
   0.1 ns steps on the combiner's capture gate and four on the error gate,
   makes the combiner's registers the latest of the clock
   (``u_combiner.sum_q[21]`` at 3.238 ns) against the core reset synchronizer
   (2.603 ns). With two steps on each gate (build of 8c8dd93) the spread was
-  0.519 ns and setup missed by 0.285 ns. Every path inside the macro is
-  timed with these arrivals and meets setup and hold, so the spread misses
-  the specification's limit but fails no path.
+  0.519 ns and setup missed by 0.285 ns. Builds that moved the error
+  unit's rows into its first stage met the spread (0.448 and 0.514 ns) but
+  not setup (section Error rows in stage 1 of the same record). Every path
+  inside the macro is timed with these arrivals and meets setup and hold,
+  so the spread misses the specification's limit but fails no path.
 
 The views have the following limitations, which are not misses of the
 design but which the chip must allow for:
@@ -296,7 +300,7 @@ design but which the chip must allow for:
   metal area for the wiring inside the macro.
 * In the fast Liberty view the ``max_clock_tree_path`` arc of ``clk_core``
   (0.741 ns) is shorter than its ``min_clock_tree_path`` arc (1.072 ns) and
-  than every register arrival of the flat analysis of e5a00cb at that corner
+  than every register arrival of the flat analysis of 0e2d68d at that corner
   (1.039 ns at the earliest), so it understates the fast insertion delay.
   The view check compares the two corners, not the two arcs of one view, and
   the cause in ``write_timing_model`` was not traced.

@@ -48,22 +48,28 @@ top, queue alone     placement      -1.257                                      
 top, combiner 50%    global route                               43                                 ``top_regions.rst``
 top, sizing round    sign-off PART  -0.285              +0.052  0         0                        ``top_clock.rst``
 top, two rounds      route (flow)   -0.531              +0.052  0         0                        ``top_clock.rst``
-top, A+4 prefix add  tree           stopped                                       322,481 synth       ``top_regions.rst``
+top, A+4 prefix add  tree           stopped                                    322,481 synth       ``top_regions.rst``
 top, box by rows     placement      stopped                                                        ``top_regions.rst``
-top, box, old RTL    tree           stopped   +0.270 at placement                                  ``top_regions.rst``
+top, box, old RTL    tree, stopped                                                                 ``top_regions.rst``
 top, nested box      placement      stopped                                                        ``top_regions.rst``
-top, density 0.45    tree           stopped   +0.056 at placement                                  ``top_regions.rst``
+top, density 0.45    tree, stopped                                                                 ``top_regions.rst``
 top, skew 3 and 4    sign-off PART  +0.031              +0.052  0         0                        ``top_clock.rst``
 top, floor by net    sign-off PART  +0.031              +0.021  0         0                        ``top_clock.rst``
 top, floor by reg    sign-off PART  -0.039              +0.051  0         0                        ``top_clock.rst``
 tile, clean build    sign-off PASS  +0.181    0.000     +0.033  0         0    die 427,966         ``tile_route.rst``
 top, e5a00cb         sign-off PASS  +0.043    0.000     +0.052  0         0    cells 213,696       ``top_clock.rst``
+top, error rows      placement      -0.688                                     313,522 synth       ``top_clock.rst``
+top, rows and adder  sign-off PART  -0.151              +0.040  0         0    319,706 synth       ``top_clock.rst``
+top, second pass     sign-off PART  -0.037              +0.050  0         0                        ``top_clock.rst``
+top, bit and feeder  global route   -2.621                      0                                  ``top_clock.rst``
+both, clean build    sign-off PASS  +0.043    0.000     +0.052  0         0    cells 213,696       ``top_clock.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
 ``make merlot_dce-image`` (``flow/merlot_dce/image.tcl``) and reduced to
 800 x 200 pixels with ImageMagick (``convert -resize 800x200 -colors 64``).
-``merlot_dce_route.png`` is the routed top of commit e5a00cb, drawn by
+``merlot_dce_route.png`` is the routed top of commit e5a00cb (the same
+database as the clean build of 0e2d68d), drawn by
 ``make merlot_dce-route-image`` and reduced the same way.
 
 Known weaknesses
@@ -119,8 +125,14 @@ Known weaknesses
 * ABC's results move by about 0.25 ns between equivalent netlists.
 * The hand-off SPEF scales the nominal extraction's capacitance by 1.12 and
   0.88 as sign-off does, but keeps nominal resistance at both corners.
-* The feeder queues were left outside the feeder regions in the build of
-  7b1b1d7, and three queue registers of ``u_feeder1`` sit 513 um from their
-  SRAMs, which the floorplan check fails. Held in the channels since, they
-  push the combiner's box into the spine and stretch the error unit's
-  adder, and the top of this commit misses setup (``top_regions.rst``).
+* The feeder queues are held in the channels beside the SRAMs, where they
+  push the combiner's box into the spine and stretch the error unit's adder
+  (``top_regions.rst``). Setup at A+4 is met by useful skew, which leaves
+  the flat clk_core skew at 0.635 ns against 0.6 ns (``top_clock.rst``).
+* The top's placement moves with every change of its netlist, so a change
+  of the RTL trades the paths that it mends for others (``top_clock.rst``,
+  section Error rows in stage 1).
+* In the fast Liberty view of the macro the ``max_clock_tree_path`` of
+  ``clk_core`` (0.741 ns) lies below its ``min_clock_tree_path``
+  (1.072 ns), and the view check does not compare the two arcs of one
+  view (``doc/integration.rst``).

@@ -46,7 +46,7 @@ Run    Change                                                          WNS (ns) 
 =====  ==============================================================  =========  ==========  ===========
 base   committed RTL and flow                                          -0.892     -612.5      487.7
 A      ABC delay target 5,000 ps                                       -0.892     -612.5      487.7
-B      replicated pointers, registered lead selects, one-hot shifts   -0.350     -129.3      496.3
+B      replicated pointers, registered lead selects, one-hot shifts    -0.350     -129.3      496.3
 C      B with an exclusive region around the loop                      failed     (DPL-0036)
 D      B without Yosys's generic ABC pass (``-noabc``)                 +0.023     0           544.3
 E, F   D at 64% and 66% utilization                                    +0.033     0           494.4

@@ -312,7 +312,7 @@ Checks and their failing inputs
       [ERROR FLW-0052] 112 pins have no antenna data from the cells on their nets, the first clk_core
 
 Build from an empty build folder
--------------------------------
+--------------------------------
 
 The tile was built from a fresh clone with an empty ``build/`` (``make
 tap_tile-gds tap_tile-views THREADS=8``). The first attempt stopped in the

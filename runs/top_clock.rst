@@ -601,15 +601,15 @@ partial sums into ``u_combiner.sum_i``. With the gates balanced the
 capture gate of the combiner is three balance buffers later, and setup
 passed:
 
-=================================  ============  ============
-Figure                             96b1e42       7b1b1d7
-=================================  ============  ============
-sign-off setup, func slow          -0.016 ns     +0.253 ns
-sign-off hold, worst corner        +0.059 ns     +0.055 ns
-top registers, spread (flow, slow) 0.254 ns      0.610 ns
-with the tiles' extremes (flow)    0.564 ns      0.610 ns
-flat clk_core skew, slow           not run       0.663 ns
-=================================  ============  ============
+===================================  ============  ============
+Figure                               96b1e42       7b1b1d7
+===================================  ============  ============
+sign-off setup, func slow            -0.016 ns     +0.253 ns
+sign-off hold, worst corner          +0.059 ns     +0.055 ns
+top registers, spread (flow, slow)   0.254 ns      0.610 ns
+with the tiles' extremes (flow)      0.564 ns      0.610 ns
+flat clk_core skew, slow             not run       0.663 ns
+===================================  ============  ============
 
 The gate balance takes the latest register of the top as its target, and
 after the route of this build that was an ungated register of the centre
@@ -735,3 +735,81 @@ feeder inverter (``sg13g2_inv_4``) drove 800 um of wire to a buffer under
 tile 0. The ECO stage now gives the driver of each pin over the slew limit
 the next drive strength, and the run at e5a00cb passed all 30 design
 checks, ``record`` aside, which the ``--record`` run renewed.
+
+Error rows in stage 1
+---------------------
+
+The spread at e5a00cb is set by A+4 and A+1 together. A+4 ended at
++0.043 ns only with the error gate four steps late, and A+1 with the
+capture gate three steps late, so both groups were the latest registers
+of the clock while the error unit's stage-1 registers, which launch A+4,
+could not be delayed at all. A+3 had +1.117 ns. A fourth attempt moved
+work from A+4 into A+3 in the RTL and gave the skew stage the means to
+place the useful skew of A+1 and A+2 together. The changes are kept on
+the branch ``skew-error-rows`` and are not part of this release:
+
+* Stage 1 joins the DD decision and the last Booth row's correction to the
+  four rows of ``y * s`` and takes the six to four with a second level of
+  full adders. The four rows are held and end at A+4 in two carry-save
+  levels and a 27-bit ``prefix_adder``. Bit 26 of the first row is always
+  one and is added back at A+4 rather than held.
+* The feeders' read address (``write_address + ~delay``) is a 9-bit
+  ``prefix_adder``.
+* The tiles' trunk branches are balanced one step ahead of the top's
+  target, the capture gate asks for three useful steps and the output and
+  modulus gates, which end A+2, for two each. A useful-skew gate whose own
+  launch slack cut its steps is tried again once every other buffer is in
+  place, leaving 0.07 ns instead of a whole step.
+
+Each build ran from synthesis with 6 threads and was checked with
+``signoff run --only parasitics,slack`` and ``make timing-checks``:
+
+=====================================  ==========  ==========  ==========  ==========
+Figure (ns)                            rows only   prefix      second      row bit,
+                                                   adder       pass        feeder
+=====================================  ==========  ==========  ==========  ==========
+placement setup                        -0.688      +0.148      +0.148      +0.177
+global route setup                                 -0.104      -0.104      -4.233
+sign-off setup, func slow                          -0.151      -0.037
+sign-off hold                                      +0.040      +0.050
+flat setup, func slow                              -0.183      -0.037
+A+1 / A+2 / A+3 / A+4 (flat)                       -0.183 /    -0.028 /
+                                                   +0.236 /    +0.216 /
+                                                   +1.334 /    +1.120 /
+                                                   +1.352      +1.354
+flat clk_core skew, slow                           0.448       0.514
+flat clk_core skew, typical / fast                 0.305 /     0.323 /
+                                                   0.244       0.244
+=====================================  ==========  ==========  ==========  ==========
+
+* Rows only: with the mapper's own adder, A+4 left placement at -0.688 ns
+  through 25 small gates in series behind the carry-save levels, and the
+  run was stopped there.
+* Prefix adder: A+4 gained 1.3 ns and the spread fell to 0.448 ns, but
+  the capture gate got no step, since its own launch paths (A+2) had
+  0.033 ns at the skew stage. A+1 missed by 0.183 ns in flat timing.
+* Second pass: the capture gate took two steps on the second pass
+  (0.391 ns of launch slack once the output and modulus gates were
+  delayed). A+1 came to -0.028 ns in flat timing, where the top's view
+  through the tile's Liberty read it as met, and one feeder path,
+  ``u_feeder0.write_address[1]`` into the SRAM's ``A_MEN`` through a
+  ripple of the read adder, missed by 0.037 ns. The spread was 0.514 ns.
+  The sign-off ``rtl`` check failed on this RTL: synthesis proved
+  ``stage_rows_i[26]`` and ``stage_rows_q[26]`` constant and removed them.
+  The function checks passed (bench 16 of 16, coverage, mutants 29 of 30
+  and 19 of 20).
+* Row bit and feeder: with bit 26 no longer held, ``rtl`` passed against
+  the netlist of the second pass, and the function checks passed again
+  (bench 16 of 16, coverage, mutants 29 of 30 and 19 of 20, structure,
+  crossings, ``tb/proofs/feeder_read_pending.sh``). The new netlist placed
+  differently. At global route ``u_tile0/psum_q[5]`` drove 0.751 pF with a
+  4.6 ns slew to gates 560 um away, and A+1 read -4.233 ns (-2.621 ns
+  after repair), where the tree stage had read -0.112 ns. The run was
+  stopped during detailed routing, since it was not converging.
+
+The attempt shows that the spread limit can be met with the error unit's
+rows moved into stage 1 (0.448 and 0.514 ns), but none of its builds met
+setup. The top's placement moves with every change of the netlist
+(``top_rtl_changes.rst``, section Not met and not run), so each RTL step
+trades the paths that it mends for others, and the release keeps the
+signed-off database of e5a00cb with the spread open at 0.635 ns.

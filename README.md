@@ -11,33 +11,26 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 ![routed top level](runs/merlot_dce_route.png)
 
-At commit e5a00cb the **tile is signed off** and the **top passes every
-check of the sign-off command**; one own check is open. The figures come
-from a fresh clone whose `build/` started empty at commit 720c155, where
-the tile was built. `make signoff THREADS=8` ran there in one piece at
-86743a9, which built the top from synthesis, and again at e5a00cb, which
-redid the top from its ECO stage and every check: `signoff run` gives
-SIGNOFF PASS for `tap_tile` (29 checks), and for `merlot_dce` 30 checks
-pass and only `record` failed, because the figures had moved from the
-recorded ones (setup 0.253 -> 0.043 ns). The run with `--record` on the
-same database gives SIGNOFF PASS for `merlot_dce` (30 checks) and renewed
-`runs/signoff.csv`. Scan shift,
-flat timing (setup +0.043 ns, hold +0.051 ns), loop slack and current
-density pass. The flat clk_core skew is 0.635 ns against 0.6 ns at the slow
-corner, the cost of the useful skew that closes setup at A+1 and A+4
-(`signoff/pending`, `runs/top_clock.rst`). `signoff run --release`
-passes at both levels. No release is tagged.
+Release 1.0 (tag `v1.0`) holds a **signed-off tile** and a **top that
+passes every check of the sign-off command**, both with `signoff run
+--release`. One target, which the project's own skew check judges, is
+open: the flat clk_core skew is 0.635 ns against 0.6 ns at the slow corner
+(`signoff/pending`, `runs/top_clock.rst`). The figures below come from one
+`make signoff THREADS=6` in a fresh clone of commit 0e2d68d whose `build/`
+started empty. The design sources of `v1.0` equal those of 0e2d68d, and the
+later commits change only `README.md`, `doc/`, `runs/` and
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit e5a00cb, built with 8 threads in a fresh clone
-(`build/` empty at commit 720c155, where the tile was built and passed
-`signoff run --release`; the top was built from synthesis at 86743a9 and
-its ECO stage onward again at e5a00cb), from `make signoff` and the
-`--record` run of the top on the same database. Sign-off times the slow
-corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V, -40 C)
-with minimum RC, 5% derate and the specification's uncertainties, on
-extracted parasitics.
+Figures come from the clean build of commit 0e2d68d (`make signoff
+THREADS=6` with `build/` empty): `signoff run` gives SIGNOFF PASS for
+`tap_tile` (29 checks) and for `merlot_dce` (31 checks, `record` included,
+so every recorded figure of `runs/signoff.csv` repeats). Its top database
+is byte for byte that of the earlier build of e5a00cb with 8 threads.
+Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and the fast
+corner (1.32 V, -40 C) with minimum RC, 5% derate and the specification's
+uncertainties, on extracted parasitics.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -45,9 +38,9 @@ extracted parasitics.
 | hold, every mode and corner, tile | slack not negative | +0.033 ns (fast) | same | met |
 | setup, top (tiles by their Liberty) | slack not negative | +0.043 ns func slow (A+4, `u_error.error_i`), +0.902 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
 | hold, top | slack not negative | +0.052 ns (fast), +0.134 ns (slow) | same | met |
-| port-register skew, top | 0.5 ns | 0.425 ns | same | met |
+| port-register skew, top | 0.5 ns | 0.153 ns (clk_core), 0.048 ns (hclk) | same | met |
 | slew, capacitance, fanout | 1.0 ns, Liberty limits, 8 | no pin over, both modes | sign-off `electrical` | met |
-| flat setup and hold across both levels | slack not negative | setup +0.043 ns func slow, hold +0.051 ns fast, +0.134 ns slow | `make timing-flat` | met |
+| flat setup and hold across both levels | slack not negative | setup +0.043 ns func slow, hold +0.051 ns fast, +0.135 ns slow | `make timing-flat` | met |
 | clk_core skew, top and all tiles | 0.6 ns | 0.635 ns slow, 0.400 ns typical, 0.313 ns fast; hclk met | `make timing-skew` | open (pending) |
 | neighbour skew on the delay line | 0.3 ns | 0.191 ns slow (tile 3 to tile 4, launch later) | `make timing-skew` | met |
 | adaptation loop, worst stage | slack not negative | +0.043 ns at A+4 (error register); every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
@@ -64,7 +57,7 @@ extracted parasitics.
 | four-state reset check | no unknown control output | PASS | `make xcheck` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
 | cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,523 top | sign-off figures | recorded |
-| power, workload | none set | 77.1 mW at the typical corner: six tiles 72.5 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; the split by group (clock tree 35%, registers 30%, logic 35%, SRAMs 0.2%) is that of the build of 7b1b1d7 (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
+| power, workload | none set | 77.1 mW at the typical corner: six tiles 72.5 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; split by group: clock tree 34.7%, registers 30.4%, logic 34.7%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
 
 ## Closed and open
 
@@ -74,30 +67,48 @@ reset matrix at 100% line and branch coverage, the three-run bench at the
 tile's ports, constraints for both modes and levels, and the flow of both
 levels from ORFS synthesis through scan stitching with lockup latches,
 clock trees (the top's a trunk designed from the floorplan), routing, hold,
-skew and slew ECO stages, antenna repair, fill, GDS and views. The tile
-passes `signoff run --release` on a build from an empty build folder. The
-top passes all 30 checks of the sign-off command that judge the design at
-e5a00cb, with its figures recorded.
+skew and slew ECO stages, antenna repair, fill, GDS and hand-off views.
+Both levels pass `signoff run --release`. Flat timing across both levels,
+loop slack, scan shift through every chain and current density pass.
 
-Open, each with its figure in `signoff/pending` and its cause in `runs/`:
+Open, with its figure in `signoff/pending` and its cause in `runs/`:
 
-- The flat clk_core skew (0.635 ns against 0.6 ns at the slow corner). The
-  useful skew that meets setup at A+1 and A+4 makes the combiner's and the
-  error unit's registers the latest of the clock, against the core reset
-  synchronizer. With less useful skew the spread was 0.519 ns and setup
-  missed by 0.285 ns. Three builds that delayed the earliest registers
-  missed setup or broke the spread (`runs/top_clock.rst`).
-- No release is tagged and the README has no release section, although
-  `signoff run --release` passes at both levels (the top at e5a00cb, 31
-  checks; the tile at 720c155, whose sources are those of e5a00cb).
-- The hand-off SPEF scales the nominal extraction's capacitance to each
-  corner as sign-off does, but keeps nominal resistance at both
-  (`doc/integration.rst`). The views were rebuilt from the database of
-  e5a00cb (`make handoff-views`, check PASS) and
-  `doc/integration_tables.rst` regenerated from them.
+- The flat clk_core skew, 0.635 ns against 0.6 ns at the slow corner
+  (0.400 ns typical, 0.313 ns fast). The useful skew that meets setup at
+  A+1 and A+4 makes the combiner's and the error unit's registers the
+  latest of the clock, against the core reset synchronizer. Three builds
+  that delayed the earliest registers missed setup or broke the spread.
+  Four builds that moved the error unit's rows into stage 1 and led the
+  tiles by a step met the spread (0.448 and 0.514 ns) but not setup, since
+  the top's placement moved with the netlist (`runs/top_clock.rst`,
+  sections Useful skew within the spread and Error rows in stage 1; the
+  changes are on the branch `skew-error-rows`).
 
-Known weaknesses are listed in `runs/README.rst`, among them the surviving
-mutants.
+Limits of the hand-off views, listed in `doc/integration.rst`: the SPEF
+keeps nominal resistance at both corners, as the sign-off extraction does;
+the hand-off SDC picks its reference registers at the slow corner; the
+fast Liberty view gives clk_core a `max_clock_tree_path` below its
+`min_clock_tree_path`. Other known weaknesses, the surviving mutants among
+them, are listed in `runs/README.rst`.
+
+## Release 1.0
+
+`v1.0` holds the RTL, both testbenches and the reference model, the
+constraints, the flow, the sign-off configurations and limits, the
+documents and the run records. The views (GDS with tiles and SRAMs merged,
+LEF abstract, Liberty at the slow and fast corners, netlist, SPEF per
+corner, SDC per mode) are rebuilt by `make signoff` and `make handoff` into
+`build/handoff`, and are not committed.
+
+| Level | `make signoff` (clean build of 0e2d68d) | `signoff run --release` at `v1.0` |
+|---|---|---|
+| `tap_tile` | SIGNOFF PASS, 29 checks | PASS |
+| `merlot_dce` | SIGNOFF PASS, 31 checks | PASS |
+
+Own checks on the same build: flat setup +0.043 ns and hold +0.051 ns,
+loop worst stage +0.043 ns (A+4), scan shift 8 chains of 11,572 flip-flops,
+current density 16.7% (top) and 9.8% (tile) of the limit, hand-off view
+check: pass. Clock skew: open, 0.635 ns against 0.6 ns.
 
 ## RTL freeze
 
