@@ -99,6 +99,9 @@ Known weaknesses
 * At placement the combiner and error unit keep the 0.8 ns margin that the
   routed clock needs in every stage from A+2 to A+5, but A+1 ends at
   0.753 ns (``top_rtl_changes.rst``).
+* The release runs of the sign-off command leave out the kit's extra DRC
+  rules at both levels (more than 10,000 cells) and check no metal
+  density, and no own check stands in for them.
 * The scan shift simulation is zero-delay and uses the typical Liberty's
   functions, so shift timing is left to static timing.
 * The current-density check judges straps and vias, not segments into cell

@@ -110,6 +110,12 @@ loop worst stage +0.043 ns (A+4), scan shift 8 chains of 11,572 flip-flops,
 current density 16.7% (top) and 9.8% (tile) of the limit, hand-off view
 check: pass. Clock skew: open, 0.635 ns against 0.6 ns.
 
+Not judged by the release runs, as their notes say: the kit's extra DRC
+rules, which a release run of more than 10,000 cells leaves out at both
+levels, and metal density. At the top the tile and the SRAMs are black
+boxes to DRC, the tile having passed at its own level. Power leaves out
+glitches, since the activity comes from a simulation without cell delays.
+
 ## RTL freeze
 
 The RTL was frozen at commit 1162eb7, with the outline derived in
