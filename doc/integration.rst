@@ -132,8 +132,8 @@ the first cycle after the release. In the ``shift`` mode both clocks run at
 25 MHz with ``scan_en`` and ``scan_mode`` high.
 
 The insertion delays in the table above are those the chip sees at the
-macro's clock pins, with the exception of the fast ``clk_core`` maximum
-given under `Open items`_. The skew check of the build of 0e2d68d
+macro's clock pins, without derating (`Open items`_ gives how the tiles'
+own trees are counted). The skew check of the build of 0e2d68d
 (``make timing-skew``, ``build/checks/clock_skew.rpt``) puts the flat skew of
 ``clk_core`` at 0.635 ns at the slow corner, which is over the
 specification's 0.6 ns and is an open item below, and at 0.400 ns typical
@@ -298,12 +298,20 @@ design but which the chip must allow for:
   the same registers stand for the mean arrival at the fast corner.
 * The abstract gives the gate and diffusion area of each pin, but no partial
   metal area for the wiring inside the macro.
-* In the fast Liberty view the ``max_clock_tree_path`` arc of ``clk_core``
-  (0.741 ns) is shorter than its ``min_clock_tree_path`` arc (1.072 ns) and
-  than every register arrival of the flat analysis of 0e2d68d at that corner
-  (1.039 ns at the earliest), so it understates the fast insertion delay.
-  The view check compares the two corners, not the two arcs of one view, and
-  the cause in ``write_timing_model`` was not traced.
+* The clock-tree-path arcs run from the earliest to the latest clock sink
+  of the macro, where a tile counts with the arrival at its clock pin plus
+  the insertion range of the tile's own view (0.493 to 0.630 ns fast), not
+  with its registers. ``write_timing_model`` picks the sinks by that sum but
+  writes only the pin arrival, which at the fast corner gave
+  ``max_clock_tree_path`` of ``clk_core`` as 0.741 ns (the clock pin of
+  ``u_tile3``), below the 1.072 ns minimum. ``scripts/handoff/views.tcl``
+  therefore writes every arc again as the full latency that
+  ``report_clock_latency -include_internal_latency`` gives for the same
+  sink (1.371 ns for that arc), and the view check fails on a maximum below
+  its minimum. With 5% derate this maximum reads 1.440 ns, while the flat
+  analysis of 0e2d68d, which also drives the clock port, puts the fast
+  ``clk_core`` register clock pins between 1.148 and 1.461 ns (late
+  arrival).
 * The standard cells are timed, in the views as in sign-off, with the ORFS
   platform's copy of the kit's Liberty (revision 0.1.3). The kit's own
   release (0.1.4) reads slower on the same database (``runs/README.rst``,

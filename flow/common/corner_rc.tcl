@@ -55,6 +55,12 @@ proc corner_wire_rc {kind resistance capacitance {corners {}}} {
 # into that corner. adjust_rc sets the session's factor over the last
 # extraction, so one extraction serves every corner in turn.
 proc corner_extract {rules spef} {
+  # A second extraction in one session came out with the slow corner scaled
+  # by 1.12 / 0.88, the factors of the first one compounded.
+  if {[info exists ::corner_extracted]} {
+    utl::error FLW 8 "a second extraction in one session would scale the corners twice"
+  }
+  set ::corner_extracted 1
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   foreach {corner scale} [corner_scales] {

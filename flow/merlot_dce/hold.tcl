@@ -2,13 +2,13 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_round.tcl]
 
 load_timing
-read_db $build_dir/6_2_skew.odb
+read_db $build_dir/6_3_floor.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells [lmap name $dont_use_cells {string cat */ $name}]]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-read_corner_spef $build_dir/6_2_skew.spef
+read_corner_spef $build_dir/6_3_floor.spef
 
 # setup in functional operation, then hold with the scan ports free as in
 # the tree's stage, both on the extracted wires of every corner. Setup is

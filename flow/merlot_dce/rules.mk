@@ -77,11 +77,20 @@ merlot_dce-skew: merlot_dce-route
 	  $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl -- \
 	  sh -c '$(OPENROAD) $(TOP_FLOW)/skew.tcl && $(call TOP_CLOCK_REPORT,$(TOP_BUILD)/6_2_skew.odb)'
 
-# hold repair on the extracted database of the skew round, with its own
+# the earliest leaf nets lifted toward the latest register, in a round and
+# a session of their own, since a second extraction in one session scales
+# the corners twice
+merlot_dce-floor: merlot_dce-skew
+	$(STAGE) -l $(TOP_BUILD)/logs/6_3_floor.log $(TOP_BUILD)/6_3_floor.odb \
+	  $(TOP_BUILD)/6_2_skew.odb $(TOP_BUILD)/6_2_skew.spef $(TOP_COMMON) $(TOP_FLOW)/floor.tcl $(TOP_FLOW)/eco_round.tcl \
+	  $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl -- \
+	  sh -c '$(OPENROAD) $(TOP_FLOW)/floor.tcl && $(call TOP_CLOCK_REPORT,$(TOP_BUILD)/6_3_floor.odb)'
+
+# hold repair on the extracted database of the floor round, with its own
 # detailed route
-merlot_dce-eco: merlot_dce-skew
-	$(STAGE) -l $(TOP_BUILD)/logs/6_3_hold.log $(TOP_BUILD)/6_final.odb \
-	  $(TOP_BUILD)/6_2_skew.odb $(TOP_BUILD)/6_2_skew.spef $(TOP_COMMON) $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/eco_round.tcl \
+merlot_dce-eco: merlot_dce-floor
+	$(STAGE) -l $(TOP_BUILD)/logs/6_4_hold.log $(TOP_BUILD)/6_final.odb \
+	  $(TOP_BUILD)/6_3_floor.odb $(TOP_BUILD)/6_3_floor.spef $(TOP_COMMON) $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/eco_round.tcl \
 	  $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl -- \
 	  sh -c '$(OPENROAD) $(TOP_FLOW)/hold.tcl && $(call TOP_CLOCK_REPORT,$(TOP_BUILD)/6_final.odb)'
 

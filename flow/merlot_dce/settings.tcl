@@ -144,6 +144,17 @@ set line_neighbours {u_tile0 u_tile1 u_tile1 u_tile2 u_tile3 u_tile4 u_tile4 u_t
 # registers the latest of the clock, 0.64 ns after the core reset
 # synchronizer, over the 0.6 ns spread limit.
 set skew_useful_steps {u_combiner.u_gate_capture.u_cell 3 u_error.u_gate_error.u_cell 4}
+# The skew step is the extracted delay of one balance buffer with its short
+# net at the slow corner, about two thirds of the estimate that the tree's
+# stage works with. The floor stage lifts every leaf whose earliest register
+# is more than the spread limit less the floor margin before the latest
+# register, if the paths its registers launch keep the launch margin. The
+# top reads the tiles' reset inputs through their Liberty view 0.28 ns above
+# flat timing (0.473 against 0.196 ns from the reset synchronizer into tile 5
+# on the build of e5a00cb), hence that margin.
+set skew_step 0.10
+set skew_floor_margin 0.03
+set skew_floor_launch_margin 0.25
 
 # repair on the routed database
 # Setup is sized on the extracted wires ahead of hold. The round's own

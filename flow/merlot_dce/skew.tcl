@@ -80,11 +80,6 @@ proc branch_arrivals {gate_delays} {
   return $range
 }
 
-# The step is the extracted delay of one balance buffer with its short net
-# at the slow corner, about two thirds of the estimate that the tree's stage
-# works with.
-set skew_step 0.10
-
 # clock gates
 # The gates were balanced on estimated wires, and the gates whose long
 # wires came out faster are early once extracted (the feeders' ring gates

@@ -165,10 +165,14 @@ def read_liberty(path):
             low, high = sorted(int(value) for value in re.findall(r"bit_(?:from|to)\s*:\s*(\d+)", found[1]))
             pins |= {f"{bus}[{bit}]" for bit in range(low, high + 1)}
     tree = {}
+    tree_fall = {}
     for pin, body in re.findall(r"\bpin\s*\(\s*\"?(clk_core|hclk)\"?\s*\)\s*\{(.*?)\n    \}", text, re.S):
-        for kind, value in re.findall(r"timing_type\s*:\s*(min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(\"([-0-9.eE+]+)\"\)", body):
-            tree[(pin, kind)] = float(value)
-    return {"library": library[1] if library else None, "cell": bool(cell), "pins": pins, "tree": tree,
+        for kind, rise, fall in re.findall(r"timing_type\s*:\s*(min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*"
+                                           r"values\(\"([-0-9.eE+]+)\"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*"
+                                           r"values\(\"([-0-9.eE+]+)\"\)", body):
+            tree[(pin, kind)] = float(rise)
+            tree_fall[(pin, kind)] = float(fall)
+    return {"library": library[1] if library else None, "cell": bool(cell), "pins": pins, "tree": tree, "tree_fall": tree_fall,
             "setup": len(re.findall(r"timing_type\s*:\s*setup_rising", text)),
             "hold": len(re.findall(r"timing_type\s*:\s*hold_rising", text))}
 
@@ -218,6 +222,14 @@ def main():
                     f"{view['setup']} setup and {view['hold']} hold arcs, clock tree arcs "
                     + ", ".join(f"{pin} {kind} {value:.3f}" for (pin, kind), value in sorted(view["tree"].items()))
                     + (f"; LEF pins missing: {', '.join(unmatched[:3])}" if unmatched else ""))
+        ranges = [(pin, edge, arcs[(pin, "min")], arcs[(pin, "max")]) for pin in ("clk_core", "hclk")
+                  for edge, arcs in (("rise", view["tree"]), ("fall", view["tree_fall"]))
+                  if (pin, "min") in arcs and (pin, "max") in arcs]
+        reversed_arcs = [f"{pin} {edge}" for pin, edge, low, high in ranges if high < low]
+        report.item(f"liberty/{corner}/tree_order", len(ranges) == 4 and not reversed_arcs,
+                    ", ".join(f"{pin} {edge} {low:.3f} to {high:.3f}" for pin, edge, low, high in ranges)
+                    + (f"; max below min: {', '.join(reversed_arcs)}" if reversed_arcs else "")
+                    + ("" if len(ranges) == 4 else f"; {len(ranges)} of 4 min and max pairs"))
     if len(trees) == 2 and trees["slow"] and trees["fast"]:
         slower = all(trees["slow"].get(key, 0) > trees["fast"].get(key, 0) for key in trees["slow"])
         report.item("liberty/corners_apart", slower, "every clock tree arc longer at the slow corner" if slower
