@@ -130,12 +130,19 @@ Known weaknesses
   0.88 as sign-off does, but keeps nominal resistance at both corners.
 * The feeder queues are held in the channels beside the SRAMs, where they
   push the combiner's box into the spine and stretch the error unit's adder
-  (``top_regions.rst``). Setup at A+4 is met by useful skew, which leaves
-  the flat clk_core skew at 0.635 ns against 0.6 ns (``top_clock.rst``).
+  (``top_regions.rst``). Setup at A+1 and A+4 is met by useful skew, which
+  makes those registers the latest of the clock. The floor stage then
+  delays the earliest leaves of the top's tree, so the flat clk_core skew
+  stays under 0.6 ns with a few hundredths of a nanosecond to spare, and the
+  reset synchronizer's recovery path into tile 5 keeps about 0.09 ns in flat
+  timing (``top_clock.rst``, section Skew floor).
 * The top's placement moves with every change of its netlist, so a change
   of the RTL trades the paths that it mends for others (``top_clock.rst``,
   section Error rows in stage 1).
-* In the fast Liberty view of the macro the ``max_clock_tree_path`` of
-  ``clk_core`` (0.741 ns) lies below its ``min_clock_tree_path``
-  (1.072 ns), and the view check does not compare the two arcs of one
-  view (``doc/integration.rst``).
+* ``write_timing_model`` leaves a tile's own insertion out of the
+  clock-tree-path arcs where a tile's clock pin is the earliest or latest
+  sink. ``scripts/handoff/views.tcl`` writes the arcs again from
+  ``report_clock_latency -include_internal_latency`` (fast clk_core maximum
+  1.371 ns, where the tool wrote 0.741 ns), and the view check fails on a
+  maximum below its minimum. A tile counts in those arcs by its view's
+  insertion range, not by its registers (``doc/integration.rst``).
