@@ -7,14 +7,14 @@ connect, time and test it, and how software brings the block up. Ports and
 registers are defined in the interface manual, the function and the frame
 schedule in the specification.
 
-This page describes release 1.0. The sign-off command passes at both levels
-on the build of commit 0e2d68d from an empty build folder, whose design
-sources are those of the release, with SIGNOFF PASS for the tile
+This page describes release 1.1. The sign-off command passes at both levels
+on the build of commit c13cc07 from an empty build folder, whose design
+sources and flow are those of the release, with SIGNOFF PASS for the tile
 (``build/signoff/tap_tile``, 29 checks) and for the top
 (``build/signoff/merlot_dce``, 31 checks). They judged the routed top
-``build/merlot_dce/6_final.odb`` (SHA-256 ``7af862c7...``) and the tile
-database (``66fdd483...``). One target of the specification,
-which the project's own checks judge, is open (see `Open items`_). Every
+``build/merlot_dce/6_final.odb`` (SHA-256 ``aff53252...``) and the tile
+database (``06e47e90...``). The targets that the project's own checks
+judge are met as well (see `Open items`_). Every
 figure on this page comes from that database, from those runs and the own
 checks that ``make signoff`` ran on them, or from the views that
 ``make handoff-views`` wrote from the same database. They will change when
@@ -55,7 +55,7 @@ of the kit's minimum and maximum rule sets derived from Magic, which neither
 extraction reads. Resistance stays nominal at both corners, so the spread of
 wire resistance is not in the files. The totals,
 365.527 pF slow and 287.200 pF fast over 12,989 nets (``check.rpt`` of the
-views of 0e2d68d), equal those of the sign-off run.
+views of c13cc07), equal those of the sign-off run.
 
 Each Liberty view is written in an OpenROAD session that holds only its own
 corner, with that corner's SPEF, the functional constraints without their
@@ -133,11 +133,10 @@ the first cycle after the release. In the ``shift`` mode both clocks run at
 
 The insertion delays in the table above are those the chip sees at the
 macro's clock pins, without derating (`Open items`_ gives how the tiles'
-own trees are counted). The skew check of the build of 0e2d68d
+own trees are counted). The skew check of the build of c13cc07
 (``make timing-skew``, ``build/checks/clock_skew.rpt``) puts the flat skew of
-``clk_core`` at 0.635 ns at the slow corner, which is over the
-specification's 0.6 ns and is an open item below, and at 0.400 ns typical
-and 0.313 ns fast. Neighbours on the delay line (a feeder and its first
+``clk_core`` at 0.568 ns at the slow corner, within the specification's
+0.6 ns, and at 0.368 ns typical and 0.297 ns fast. Neighbours on the delay line (a feeder and its first
 tile, or two adjacent tiles) differ by at most 0.191 ns at the slow corner
 (tile 3 to tile 4, launch later), inside the 0.3 ns that the tiles' budgets
 allow.
@@ -160,9 +159,9 @@ The budgets count from the mean arrival of the clock at the macro's
 registers, so a chip that launches from or captures at a register outside
 the macro must add its own clock's offset from that arrival. The Liberty
 views hold the resulting setup, hold and clock-to-output arcs. In the
-sign-off run of 0e2d68d that mean is 2.675 ns for ``clk_core`` and 0.955 ns
+sign-off run of c13cc07 that mean is 2.682 ns for ``clk_core`` and 0.955 ns
 for ``hclk`` at the slow corner, and no register on a port path lies more
-than 0.153 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
+than 0.130 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
 0.6 ns) from it.
 
 Scan
@@ -170,7 +169,7 @@ Scan
 
 Every flip-flop is a mux-D scan flip-flop in one of eight chains, each of a
 single clock domain, stitched by location after placement. The chains of
-the build of 0e2d68d (``reports/chains.rpt``) hold 11,572 flip-flops:
+the build of c13cc07 (``reports/chains.rpt``) hold 11,572 flip-flops:
 
 =====  ============  ============  ========  ===================================
 Chain  ``scan_in``   ``scan_out``  Clock     Flip-flops
@@ -198,10 +197,10 @@ against the skew between the branches. A latch adds no shift cycle, and the
 longest chain takes 1,741 shift cycles, 69.6 us at 25 MHz.
 
 ``make merlot_dce-scan-shift`` shifts a pattern through every chain of the
-final netlists, and on the build of 0e2d68d all eight chains passed. The
+final netlists, and on the build of c13cc07 all eight chains passed. The
 simulation is zero-delay, so shift timing rests on static timing, where the
 sign-off run gives the ``shift`` mode +0.902 ns of setup at the slow corner
-and +0.052 ns of hold at the fast corner.
+and +0.051 ns of hold at the fast corner.
 
 Power
 -----
@@ -213,11 +212,10 @@ TopVia2 arrays wherever its straps cross them. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the macro.
 
 The workload draws 77.1 mW at the typical corner in the sign-off run of
-0e2d68d, of which the six tiles take 72.5 mW, each counted with the
+c13cc07, of which the six tiles take 72.5 mW, each counted with the
 12.07 mW of the tile's own run. That is about 64 mA on each rail at 1.2 V,
 or 1.2 mA for each stripe when all are fed. The Liberty views hold no power
-data. The split by group in ``runs/power.rst`` is that of an earlier build
-(77.0 mW).
+data. ``runs/power.rst`` splits the same figure by level and group.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -233,12 +231,12 @@ tile sees at most the sum of both figures.
 Level  Limit       VDD                         VSS                        Run
 =====  ==========  ==========================  =========================  =========
 tile   1.0%        0.058% (0.70 mV)            0.066% (0.79 mV)           tap_tile
-top    2.0%        0.122% (1.46 mV)            0.107% (1.29 mV)           merlot_dce
-sum    3.0%        0.180% (2.16 mV)            0.173% (2.08 mV)
+top    2.0%        0.122% (1.47 mV)            0.121% (1.45 mV)           merlot_dce
+sum    3.0%        0.180% (2.17 mV)            0.187% (2.24 mV)
 =====  ==========  ==========================  =========================  =========
 
 The figures are the static analysis at 1.2 V with the workload's power of
-the sign-off runs of 0e2d68d (``build/signoff/tap_tile`` and
+the sign-off runs of c13cc07 (``build/signoff/tap_tile`` and
 ``build/signoff/merlot_dce``). The worst points of the two levels do
 not lie at the same place, so the sum is an upper bound.
 
@@ -247,7 +245,7 @@ macro's figures hold only if the chip's grid brings the supply to every
 stripe as the analysis assumed: each of the 53 ``VDD`` and 54 ``VSS``
 stripes fed along its length, not at its ends alone. A chip that holds its
 own cells to the same 3% from its pads can spend on its grid what the macro
-leaves, 2.82% of ``VDD`` and 2.83% of ``VSS`` (34 mV) with the present
+leaves, 2.82% of ``VDD`` and 2.81% of ``VSS`` (34 mV) with the present
 figures, and must then keep every point of the macro's stripes within that
 drop. The allowance shrinks if a later build of the macro comes closer to
 its limits.
@@ -257,35 +255,26 @@ Timing views and the loop
 
 The specification's targets are checked by the sign-off command at the
 slow, typical and fast corners with 5% derate on the routed, extracted
-layout. In the sign-off run of 0e2d68d the top, with the tiles timed by
+layout. In the sign-off run of c13cc07 the top, with the tiles timed by
 their Liberty views, meets setup by 0.043 ns at the slow corner, on the
-error register of stage A+4 (``u_error.error_i``), and hold by 0.052 ns at
+error register of stage A+4 (``u_error.error_i``), and hold by 0.051 ns at
 the fast corner. Timed flat with the six tiles' own netlists and parasitics
 (``make timing-flat``, ``build/checks/flat_timing.rpt``), the macro meets
-setup by 0.043 ns on the same path and hold by 0.051 ns. The loop's worst
+setup by 0.046 ns on the same path and hold by 0.051 ns. The loop's worst
 slack as recorded, stage by stage at both corners, is in
 ``loop_slack.rst``.
 
 Open items
 ----------
 
-One target of the specification is open. It stands in ``signoff/pending``
-with its figure, and ``runs/top_clock.rst`` (section Useful skew within the
-spread) gives its cause. The sign-off command does not judge it, and the
-project's skew check (``make timing-skew``) fails on it.
-
-* The flat ``clk_core`` skew is 0.635 ns at the slow corner against the
-  specification's 0.6 ns (0.400 ns typical, 0.313 ns fast, from the skew
-  check of 0e2d68d). The useful skew that meets setup at A+1 and A+4, three
-  0.1 ns steps on the combiner's capture gate and four on the error gate,
-  makes the combiner's registers the latest of the clock
-  (``u_combiner.sum_q[21]`` at 3.238 ns) against the core reset synchronizer
-  (2.603 ns). With two steps on each gate (build of 8c8dd93) the spread was
-  0.519 ns and setup missed by 0.285 ns. Builds that moved the error
-  unit's rows into its first stage met the spread (0.448 and 0.514 ns) but
-  not setup (section Error rows in stage 1 of the same record). Every path
-  inside the macro is timed with these arrivals and meets setup and hold,
-  so the spread misses the specification's limit but fails no path.
+No target of the specification is open, and the project has no pending
+list. The flat ``clk_core`` skew, open in release 1.0 at 0.635 ns, is met
+since the top's flow delays the earliest leaves of its tree after routing
+(``runs/top_clock.rst``, section Skew floor). The useful skew that meets
+setup at A+1 and A+4 still makes the combiner's registers the latest of the
+clock (``u_combiner.sum_q[21]`` at 3.238 ns, slow), so the spread keeps
+only 0.032 ns of margin at the slow corner, and the reset synchronizer's
+recovery path into tile 5 keeps +0.090 ns in flat timing.
 
 The views have the following limitations, which are not misses of the
 design but which the chip must allow for:
@@ -309,8 +298,8 @@ design but which the chip must allow for:
   ``report_clock_latency -include_internal_latency`` gives for the same
   sink (1.371 ns for that arc), and the view check fails on a maximum below
   its minimum. With 5% derate this maximum reads 1.440 ns, while the flat
-  analysis of 0e2d68d, which also drives the clock port, puts the fast
-  ``clk_core`` register clock pins between 1.148 and 1.461 ns (late
+  analysis of c13cc07, which also drives the clock port, puts the fast
+  ``clk_core`` register clock pins between 1.164 and 1.461 ns (late
   arrival).
 * The standard cells are timed, in the views as in sign-off, with the ORFS
   platform's copy of the kit's Liberty (revision 0.1.3). The kit's own

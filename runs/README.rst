@@ -63,13 +63,15 @@ top, rows and adder  sign-off PART  -0.151              +0.040  0         0    3
 top, second pass     sign-off PART  -0.037              +0.050  0         0                        ``top_clock.rst``
 top, bit and feeder  global route   -2.621                      0                                  ``top_clock.rst``
 both, clean build    sign-off PASS  +0.043    0.000     +0.052  0         0    cells 213,696       ``top_clock.rst``
+top, skew floor      sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
+both, c13cc07 clean  sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
 ``make merlot_dce-image`` (``flow/merlot_dce/image.tcl``) and reduced to
 800 x 200 pixels with ImageMagick (``convert -resize 800x200 -colors 64``).
-``merlot_dce_route.png`` is the routed top of commit e5a00cb (the same
-database as the clean build of 0e2d68d), drawn by
+``merlot_dce_route.png`` is the routed top of the clean build of commit
+c13cc07, drawn by
 ``make merlot_dce-route-image`` and reduced the same way.
 
 Known weaknesses

@@ -11,23 +11,22 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 ![routed top level](runs/merlot_dce_route.png)
 
-Release 1.0 (tag `v1.0`) holds a **signed-off tile** and a **top that
-passes every check of the sign-off command**, both with `signoff run
---release`. One target, which the project's own skew check judges, is
-open: the flat clk_core skew is 0.635 ns against 0.6 ns at the slow corner
-(`signoff/pending`, `runs/top_clock.rst`). The figures below come from one
-`make signoff THREADS=6` in a fresh clone of commit 0e2d68d whose `build/`
-started empty. The design sources of `v1.0` equal those of 0e2d68d, and the
-later commits change only `README.md`, `doc/`, `runs/` and
-`signoff/pending`.
+Release 1.1 (tag `v1.1`) holds a **signed-off tile** and a **signed-off
+top**: both pass `signoff run --release`, and every target that the
+project's own checks judge is met, the flat clk_core skew included
+(0.568 ns against 0.6 ns at the slow corner). The figures below come from
+one `make signoff THREADS=6` in a fresh clone of commit c13cc07 whose
+`build/` started empty. The design sources and flow of `v1.1` equal those
+of c13cc07, and the later commits change only `README.md`, `doc/`, `runs/`
+and `signoff/pending`, which is removed.
 
 ## Targets and results
 
-Figures come from the clean build of commit 0e2d68d (`make signoff
+Figures come from the clean build of commit c13cc07 (`make signoff
 THREADS=6` with `build/` empty): `signoff run` gives SIGNOFF PASS for
-`tap_tile` (29 checks) and for `merlot_dce` (31 checks, `record` included,
-so every recorded figure of `runs/signoff.csv` repeats). Its top database
-is byte for byte that of the earlier build of e5a00cb with 8 threads.
+`tap_tile` (29 checks) and for `merlot_dce` (31 checks, `record` included).
+Its top database is byte for byte that of the build on which the skew
+floor was first run (`runs/top_clock.rst`, section Skew floor).
 Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and the fast
 corner (1.32 V, -40 C) with minimum RC, 5% derate and the specification's
 uncertainties, on extracted parasitics.
@@ -37,13 +36,13 @@ uncertainties, on extracted parasitics.
 | setup, every mode and corner, tile | slack not negative | +0.181 ns func slow, +18.0 ns shift | `signoff run signoff/tap_tile.toml` | met |
 | hold, every mode and corner, tile | slack not negative | +0.033 ns (fast) | same | met |
 | setup, top (tiles by their Liberty) | slack not negative | +0.043 ns func slow (A+4, `u_error.error_i`), +0.902 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
-| hold, top | slack not negative | +0.052 ns (fast), +0.134 ns (slow) | same | met |
-| port-register skew, top | 0.5 ns | 0.153 ns (clk_core), 0.048 ns (hclk) | same | met |
+| hold, top | slack not negative | +0.051 ns (fast), +0.133 ns (slow) | same | met |
+| port-register skew, top | 0.5 ns | 0.130 ns (clk_core), 0.048 ns (hclk) | same | met |
 | slew, capacitance, fanout | 1.0 ns, Liberty limits, 8 | no pin over, both modes | sign-off `electrical` | met |
-| flat setup and hold across both levels | slack not negative | setup +0.043 ns func slow, hold +0.051 ns fast, +0.135 ns slow | `make timing-flat` | met |
-| clk_core skew, top and all tiles | 0.6 ns | 0.635 ns slow, 0.400 ns typical, 0.313 ns fast; hclk met | `make timing-skew` | open (pending) |
+| flat setup and hold across both levels | slack not negative | setup +0.046 ns func slow, hold +0.051 ns fast, +0.133 ns slow | `make timing-flat` | met |
+| clk_core skew, top and all tiles | 0.6 ns | 0.568 ns slow, 0.368 ns typical, 0.297 ns fast; hclk 0.098 ns | `make timing-skew` | met |
 | neighbour skew on the delay line | 0.3 ns | 0.191 ns slow (tile 3 to tile 4, launch later) | `make timing-skew` | met |
-| adaptation loop, worst stage | slack not negative | +0.043 ns at A+4 (error register); every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
+| adaptation loop, worst stage | slack not negative | +0.046 ns at A+4 (error register), +0.047 ns at A+1; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
 | adaptation loop length | at most 12 cycles | 9 cycles in steady traffic, 12 for a late pair | RTL assertion, bench `test=phase` | closed on RTL |
 | output rate | one every 28 cycles | 28 | bench `test=workload`, sign-off figure | closed |
 | IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.122% | sign-off `ir` | met |
@@ -56,8 +55,8 @@ uncertainties, on extracted parasitics.
 | mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20; tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
 | four-state reset check | no unknown control output | PASS | `make xcheck` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
-| cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,523 top | sign-off figures | recorded |
-| power, workload | none set | 77.1 mW at the typical corner: six tiles 72.5 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; split by group: clock tree 34.7%, registers 30.4%, logic 34.7%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
+| cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,532 top | sign-off figures | recorded |
+| power, workload | none set | 77.1 mW at the typical corner: six tiles 72.5 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.7 mW; split by group: clock tree 34.7%, registers 30.4%, logic 34.7%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
 
 ## Closed and open
 
@@ -71,44 +70,40 @@ skew and slew ECO stages, antenna repair, fill, GDS and hand-off views.
 Both levels pass `signoff run --release`. Flat timing across both levels,
 loop slack, scan shift through every chain and current density pass.
 
-Open, with its figure in `signoff/pending` and its cause in `runs/`:
-
-- The flat clk_core skew, 0.635 ns against 0.6 ns at the slow corner
-  (0.400 ns typical, 0.313 ns fast). The useful skew that meets setup at
-  A+1 and A+4 makes the combiner's and the error unit's registers the
-  latest of the clock, against the core reset synchronizer. Three builds
-  that delayed the earliest registers missed setup or broke the spread.
-  Four builds that moved the error unit's rows into stage 1 and led the
-  tiles by a step met the spread (0.448 and 0.514 ns) but not setup, since
-  the top's placement moved with the netlist (`runs/top_clock.rst`,
-  sections Useful skew within the spread and Error rows in stage 1; the
-  changes are on the branch `skew-error-rows`).
+The flat clk_core skew, which four attempts had left open at 0.635 ns, is
+met since the skew floor stage lifts the earliest leaves of the top's tree
+after routing (`runs/top_clock.rst`, section Skew floor). No item is
+pending, so the project has no `signoff/pending` list.
 
 Limits of the hand-off views, listed in `doc/integration.rst`: the SPEF
 keeps nominal resistance at both corners, as the sign-off extraction does;
 the hand-off SDC picks its reference registers at the slow corner; the
-fast Liberty view gives clk_core a `max_clock_tree_path` below its
-`min_clock_tree_path`. Other known weaknesses, the surviving mutants among
-them, are listed in `runs/README.rst`.
+clock-tree-path arcs count a tile's own tree by its view's insertion range,
+and `scripts/handoff/views.tcl` writes them again because
+`write_timing_model` leaves that tree out. Other known weaknesses, the
+surviving mutants among them, are listed in `runs/README.rst`.
 
-## Release 1.0
+## Release 1.1
 
-`v1.0` holds the RTL, both testbenches and the reference model, the
+`v1.1` holds the RTL, both testbenches and the reference model, the
 constraints, the flow, the sign-off configurations and limits, the
 documents and the run records. The views (GDS with tiles and SRAMs merged,
 LEF abstract, Liberty at the slow and fast corners, netlist, SPEF per
 corner, SDC per mode) are rebuilt by `make signoff` and `make handoff` into
-`build/handoff`, and are not committed.
+`build/handoff`, and are not committed. Against `v1.0` it adds the skew
+floor stage of the top's flow, which closes the flat clk_core skew, and the
+corrected clock-tree-path arcs of the macro's Liberty views.
 
-| Level | `make signoff` (clean build of 0e2d68d) | `signoff run --release` at `v1.0` |
+| Level | `make signoff` (clean build of c13cc07) | `signoff run --release` at `v1.1` |
 |---|---|---|
 | `tap_tile` | SIGNOFF PASS, 29 checks | PASS |
 | `merlot_dce` | SIGNOFF PASS, 31 checks | PASS |
 
-Own checks on the same build: flat setup +0.043 ns and hold +0.051 ns,
-loop worst stage +0.043 ns (A+4), scan shift 8 chains of 11,572 flip-flops,
-current density 16.7% (top) and 9.8% (tile) of the limit, hand-off view
-check: pass. Clock skew: open, 0.635 ns against 0.6 ns.
+Own checks on the same build: flat setup +0.046 ns and hold +0.051 ns,
+clk_core skew 0.568 ns slow, 0.368 ns typical and 0.297 ns fast, loop worst
+stage +0.046 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
+density 16.7% (top) and 9.8% (tile) of the limit, hand-off view check:
+pass.
 
 Not judged by the release runs, as their notes say: the kit's extra DRC
 rules, which a release run of more than 10,000 cells leaves out at both
@@ -169,7 +164,7 @@ inputs changes (`scripts/stage.sh`).
 | `tb/` | testbenches of the top and the tile, reference model, planted-fault runs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the own Tcl stages, by level |
-| `signoff/` | sign-off configurations, limits and the pending list |
+| `signoff/` | sign-off configurations and limits |
 | `scripts/` | stage runner, floorplan and chain check, four-state check, scan shift, flat timing, current density, hand-off views |
 | `doc/` | specification, interface, floorplan, constraints, review, integration |
 | `runs/` | run table, run records, recorded sign-off figures, layout pictures |
