@@ -84,7 +84,7 @@ Known weaknesses
   ``delaybuf_*``) and stops the stage if the branch is missing
   (``tile_route.rst``).
 * The top's clock is balanced after routing at the slow corner only (by
-  clock gate and by trunk branch), and its spread at the fast corner rose
+  clock gate, by trunk branch and, in the floor stage, by leaf), and its spread at the fast corner rose
   from 0.13 to 0.25 ns in that step. The tiles are balanced by the middle of
   their view's insertion range, not by the mean of their registers
   (``top_clock.rst``). Until the SRAMs' clock pins were left out, the gate
