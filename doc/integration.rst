@@ -104,6 +104,41 @@ so TopMetal1 is open only over the supply stripes. TopMetal2 is free, and
 the chip may route over the macro on TopMetal2 alone. No keep-out is needed
 beyond the outline.
 
+Metal density and fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macro's GDS holds no metal fill, and the chip's fill must bring every
+layer to the kit's minimum density, inside the macro's outline too. Filler
+cells fill the rows, so Activ and GatPoly come from the cells alone. The
+kit's density rules were run on the build of c13cc07 by
+``signoff run signoff/tap_tile.density.toml --only drc`` and the same for
+``merlot_dce`` (the sign-off configurations with ``density = true``), each
+into its own folder under ``build/signoff``. No layer is over a maximum at
+either level. Every metal is under its global minimum, and at the top
+Activ is too (33.64% against 35%), and Metal1 to Metal5 are under the 25%
+minimum of the 800 x 800 um windows (Metal1 in one window, Metal2 to Metal5
+in 20 each). The top's figures take in
+the tiles' layout, but the SRAMs by their pin shapes only, as the density
+run reads them.
+
+=========  ============  ============  ======
+Layer      Limits        ``tap_tile``  top
+=========  ============  ============  ======
+Activ      35% to 55%    37.27%        33.64%
+GatPoly    at least 15%  19.45%        21.59%
+Metal1     35% to 60%    31.51%        26.34%
+Metal2     35% to 60%    12.58%        11.00%
+Metal3     35% to 60%    16.67%        15.52%
+Metal4     35% to 60%    20.42%        16.67%
+Metal5     35% to 60%    9.20%         9.96%
+TopMetal1  25% to 70%    0.00%         6.28%
+TopMetal2  25% to 70%    0.00%         0.00%
+=========  ============  ============  ======
+
+The timing views and the SPEF carry no fill. The capacitance that the
+chip's fill adds to the macro's nets was not analysed, while the macro's
+setup margin is 0.043 ns at the slow corner.
+
 Pins and clocks
 ---------------
 
@@ -305,6 +340,9 @@ design but which the chip must allow for:
   platform's copy of the kit's Liberty (revision 0.1.3). The kit's own
   release (0.1.4) reads slower on the same database (``runs/README.rst``,
   section Known weaknesses), while the macro's setup margin is 0.043 ns.
+* The macro carries no metal fill, and its layers are under the kit's
+  minimum densities (`Metal density and fill`_). The chip's fill covers
+  them, and its effect on the macro's timing is not in the views.
 
 Software bring-up
 -----------------

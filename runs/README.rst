@@ -102,8 +102,16 @@ Known weaknesses
   routed clock needs in every stage from A+2 to A+5, but A+1 ends at
   0.753 ns (``top_rtl_changes.rst``).
 * The release runs of the sign-off command leave out the kit's extra DRC
-  rules at both levels (more than 10,000 cells) and check no metal
-  density, and no own check stands in for them.
+  rules at both levels (more than 10,000 cells). The full runs of
+  ``make signoff`` hold them: 862 rules at each level of the build of
+  c13cc07, against 590 in a release run, without a marker.
+* The layout carries no metal fill. The kit's density rules, run apart from
+  sign-off by ``signoff/tap_tile.density.toml`` and
+  ``signoff/merlot_dce.density.toml`` on the build of c13cc07, find no layer
+  over a maximum and every metal under its minimum (Metal2 at 12.58% in the
+  tile and 11.00% at the top, against 35%), so the chip's fill must cover
+  the macro. Its effect on the macro's timing was not analysed
+  (``doc/integration.rst``, section Metal density and fill).
 * The scan shift simulation is zero-delay and uses the typical Liberty's
   functions, so shift timing is left to static timing.
 * The current-density check judges straps and vias, not segments into cell
@@ -128,6 +136,13 @@ Known weaknesses
   formulas by simulation (exhaustive for the MAC's coefficient and sample
   pairs), not by a formal proof.
 * ABC's results move by about 0.25 ns between equivalent netlists.
+* The flow check of the continuous integration counts 43 lockup latches at
+  the top, against 42 in the builds of ``make signoff``. It runs at 4
+  threads instead of 6 and places the top against the tile's views from the
+  placed tile, since no routed tile exists there, so its placement and chain
+  order differ, and one more scan hop is longer than the lockup hop length
+  (``long`` 13 against 12 in ``build/merlot_dce/reports/chains.rpt``).
+  Which of the two differences moves the hop was not separated.
 * The hand-off SPEF scales the nominal extraction's capacitance by 1.12 and
   0.88 as sign-off does, but keeps nominal resistance at both corners.
 * The feeder queues are held in the channels beside the SRAMs, where they

@@ -107,9 +107,15 @@ pass.
 
 Not judged by the release runs, as their notes say: the kit's extra DRC
 rules, which a release run of more than 10,000 cells leaves out at both
-levels, and metal density. At the top the tile and the SRAMs are black
-boxes to DRC, the tile having passed at its own level. Power leaves out
-glitches, since the activity comes from a simulation without cell delays.
+levels, and metal density. The full runs of `make signoff` hold the extra
+rules (862 rules at each level, no marker). The layout carries no metal
+fill, so the kit's density rules, run by `signoff/tap_tile.density.toml`
+and `signoff/merlot_dce.density.toml`, fail on every metal's minimum while
+no layer is over a maximum. Fill is left to the chip, and its effect on the
+macro's timing was not analysed (`doc/integration.rst`, section Metal
+density and fill). At the top the tile and the SRAMs are black boxes to
+DRC, the tile having passed at its own level. Power leaves out glitches,
+since the activity comes from a simulation without cell delays.
 
 ## RTL freeze
 
