@@ -338,8 +338,14 @@ design but which the chip must allow for:
   arrival).
 * The standard cells are timed, in the views as in sign-off, with the ORFS
   platform's copy of the kit's Liberty (revision 0.1.3). The kit's own
-  release (0.1.4) reads slower on the same database (``runs/README.rst``,
-  section Known weaknesses), while the macro's setup margin is 0.043 ns.
+  release (0.1.4) gives each input pin a capacitance range whose upper end
+  lies about 10% above 0.1.3's value. Timed flat with it, the macro misses
+  setup at the slow corner by 0.225 ns on 143 endpoints (loop stages A+1
+  and A+4, and the reset synchronizer's recovery path into tile 5), and
+  meets hold (+0.037 ns) and every other corner and mode
+  (``make timing-kit-liberty``, ``runs/kit_liberty.rst``). A chip that is
+  signed off with the release must allow for this, for example by a lower
+  ``clk_core`` frequency at the slow corner.
 * The macro carries no metal fill, and its layers are under the kit's
   minimum densities (`Metal density and fill`_). The chip's fill covers
   them, and its effect on the macro's timing is not in the views.

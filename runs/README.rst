@@ -65,6 +65,7 @@ top, bit and feeder  global route   -2.621                      0               
 both, clean build    sign-off PASS  +0.043    0.000     +0.052  0         0    cells 213,696       ``top_clock.rst``
 top, skew floor      sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
 both, c13cc07 clean  sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
+both, kit Liberty    flat timing    -0.225    -7.195    +0.037                                     ``kit_liberty.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
@@ -96,8 +97,8 @@ Known weaknesses
 * Synthesis at both levels and the tile's placement time the standard cells
   with the kit's Liberty release (0.1.4), while sign-off, the top's own
   stages and the tile's stages from the tree on read the ORFS platform's
-  copy (0.1.3).
-  The release reads about 0.17 ns slower on the tile's update loop.
+  copy (0.1.3). Timed flat with the release, the macro misses setup at the
+  slow corner by 0.225 ns (``kit_liberty.rst``).
 * At placement the combiner and error unit keep the 0.8 ns margin that the
   routed clock needs in every stage from A+2 to A+5, but A+1 ends at
   0.753 ns (``top_rtl_changes.rst``).

@@ -29,11 +29,20 @@ proc clean {name} {
 
 # libraries, the SRAM's fast view is characterized at -55 C
 # Standard cells are timed with the platform's copy of the kit's Liberty
-# (revision 0.1.3), the one that sign-off reads at both levels. The kit's own
-# release (0.1.4) reads the tiles' coefficient paths about 0.2 ns slower on
-# the same database, so with it this check would judge the tiles by a model
-# that neither level was signed off with.
-read_liberty [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
+# (revision 0.1.3), the one that sign-off reads at both levels. FLAT_LIBERTY=kit
+# reads the kit's own release (0.1.4) instead, whose input pins carry a
+# capacitance range, for the analysis of that release alone.
+switch $::env(FLAT_LIBERTY) {
+  platform {
+    read_liberty [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
+  }
+  kit {
+    read_liberty [need $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+  }
+  default {
+    error "FLAT_LIBERTY is $::env(FLAT_LIBERTY), not platform or kit"
+  }
+}
 read_liberty [need $kit/sg13g2_sram/lib/${sram}_[string map {m40C m55C} $corner].lib]
 
 # netlists and parasitics

@@ -5,6 +5,7 @@ FLAT_TILE ?= build/signoff/tap_tile
 FLAT_TOP ?= build/signoff/merlot_dce
 FLAT_RUNS ?= $(TIMING_CHECKS)/flat
 FLAT_JOBS ?= 3
+FLAT_LIBERTY ?= platform
 FLAT_SESSIONS = func.slow_1p08V_125C func.fast_1p32V_m40C func.typ_1p20V_25C \
   shift.slow_1p08V_125C shift.fast_1p32V_m40C
 FLAT_MARKERS = $(addsuffix /complete, $(addprefix $(FLAT_RUNS)/, $(FLAT_SESSIONS)))
@@ -20,7 +21,7 @@ $(FLAT_RUNS)/%/complete: timing-force
 	  $(FLAT_TILE)/layout/final.v $(FLAT_TOP)/layout/final.v \
 	  $(FLAT_TILE)/parasitics/$(word 2,$(subst ., ,$*)).spef $(FLAT_TOP)/parasitics/$(word 2,$(subst ., ,$*)).spef \
 	  constraints/merlot_dce.$(word 1,$(subst ., ,$*)).sdc scripts/timing/flat.tcl -- \
-	  env FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
+	  env FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) FLAT_LIBERTY=$(FLAT_LIBERTY) \
 	    FLAT_TILE=$(FLAT_TILE) FLAT_TOP=$(FLAT_TOP) FLAT_OUT=$(FLAT_RUNS)/$* \
 	    sta -no_init -exit scripts/timing/flat.tcl \
 	  || { rm -f $@ $@.stamp; exit 1; }
@@ -62,6 +63,12 @@ timing-checks: timing-sessions
 	  [ "$$(tail -n1 $(TIMING_CHECKS)/$$report.rpt 2>/dev/null)" = PASS ] || failed="$$failed $$report"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "timing checks failed:$$failed"; exit 1; fi
+
+# the same checks with the kit's own Liberty release for the standard cells,
+# an analysis for integration beside sign-off's model
+.PHONY: timing-kit-liberty
+timing-kit-liberty:
+	$(MAKE) --no-print-directory timing-checks FLAT_LIBERTY=kit TIMING_CHECKS=$(TIMING_CHECKS)/kit_liberty
 
 # each check once on doctored copies of the sessions, and once with a tile
 # parasitics file missing; every case must FAIL

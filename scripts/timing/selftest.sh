@@ -59,7 +59,7 @@ expect_fail setup_miss "$out/setup_miss.rpt" "flat setup func slow: WNS -0.250 n
 fresh no_parasitics
 mkdir -p "$out/tile_without_parasitics/layout"
 cp "$tile/layout/final.v" "$out/tile_without_parasitics/layout/"
-FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_TILE="$out/tile_without_parasitics" FLAT_TOP="$top" \
+FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_LIBERTY=platform FLAT_TILE="$out/tile_without_parasitics" FLAT_TOP="$top" \
   FLAT_OUT="$out/no_parasitics/func.slow_1p08V_125C" \
   sta -no_init -exit scripts/timing/flat.tcl > "$out/no_parasitics/func.slow_1p08V_125C.log" 2>&1
 expect_fail no_parasitics "$out/no_parasitics.rpt" "has no complete marker" "$out/baseline_flat.rpt" \

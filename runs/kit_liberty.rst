@@ -1,0 +1,59 @@
+Kit Liberty release
+===================
+
+Sign-off, the flow and the hand-off views time the standard cells with the
+ORFS platform's copy of the kit's Liberty (revision 0.1.3). The kit itself
+ships a later release (0.1.4, ``libs.ref/sg13g2_stdcell/lib``). The two
+were compared file by file at the slow corner:
+
+* The delay and transition tables agree within 0.2% and 0.7%.
+* Every input pin of 0.1.4 carries a ``rise_capacitance_range`` and a
+  ``fall_capacitance_range`` in place of a single value. The upper end lies a
+  median 10% above the value of 0.1.3 (mean 11%, at most 63%, over 206
+  pins), and the timer takes the upper end for late paths. The plain
+  ``capacitance`` values are unchanged.
+* A few setup and hold constraint tables differ by up to 13%, and the power
+  tables by up to 29%.
+
+So the release reads every late path slower through the loads that its
+gates see, and the design was closed and signed off on 0.1.3 alone.
+
+Flat timing with the release
+----------------------------
+
+``make timing-kit-liberty`` runs the flat sessions and the own timing checks
+again with ``FLAT_LIBERTY=kit`` (``scripts/timing/flat.tcl``). On the sign-off
+results of the clean build of c13cc07 it gave the figures below
+(``TIMING_CHECKS=build/checks.s8``, reports in ``build/checks.s8/kit_liberty``).
+``make timing-checks`` into the same folder, with the platform's copy, gave
+the first column again.
+
+=================================  ===================  ===================
+Figure                             platform copy 0.1.3  kit release 0.1.4
+=================================  ===================  ===================
+flat setup, func slow              +0.046 ns            -0.225 ns
+failing endpoints, func slow       0                    143 (TNS -7.195 ns)
+flat hold, worst (func fast)       +0.051 ns            +0.037 ns
+loop A+1 (``psum_to_combiner``)    +0.047 ns            -0.207 ns
+loop A+4 (``error_register``)      +0.046 ns            -0.225 ns
+reset synchronizer into tile 5     +0.090 ns            -0.014 ns
+flat clk_core skew, slow / fast    0.568 / 0.297 ns     0.582 / 0.308 ns
+=================================  ===================  ===================
+
+.. code-block:: text
+
+   flat setup WNS func slow -0.225 ns
+   flat setup TNS func slow -7.195 ns (143 failing endpoints)
+   loop setup psum_to_combiner A+1 -0.207 ns
+   loop setup error_register A+4 -0.225 ns
+   spine into the tiles  func slow  setup  -0.014  u_core_reset.rst_sync_n$_DFF_PN0_/Q  u_tile5/g_tap[1].weight_q[10]$_DFF_PN0_/RESET_B
+
+Every other session (func fast and typical, shift slow and fast) meets setup
+and hold. The misses are the two loop stages that useful skew already
+carries (A+1 and A+4) and the reset synchronizer's recovery path into tile 5,
+whose launch the skew floor delays. With the release the macro does not meet
+140 MHz at the slow corner. The sign-off command reads the platform's copy,
+and under it both levels pass, so the release's figures are an analysis
+beside sign-off. No attempt was made to close timing against the release.
+The target stays met as signed off, and this gap is an open item of the
+integration notes.

@@ -75,6 +75,15 @@ met since the skew floor stage lifts the earliest leaves of the top's tree
 after routing (`runs/top_clock.rst`, section Skew floor). No item is
 pending, so the project has no `signoff/pending` list.
 
+Open against a model that sign-off does not read: sign-off and the flow
+time the standard cells with the ORFS platform's copy of the kit's Liberty
+(revision 0.1.3). The kit's own release (0.1.4) gives every input pin a
+capacitance range whose upper end lies about 10% higher, and timed flat
+with it the macro misses setup at the slow corner by 0.225 ns on 143
+endpoints (loop stages A+1 and A+4 and the reset synchronizer's recovery
+into tile 5), while hold and every other corner pass
+(`make timing-kit-liberty` on the build of c13cc07, `runs/kit_liberty.rst`).
+
 Limits of the hand-off views, listed in `doc/integration.rst`: the SPEF
 keeps nominal resistance at both corners, as the sign-off extraction does;
 the hand-off SDC picks its reference registers at the slow corner; the
@@ -153,6 +162,7 @@ stitching with their floorplan and chain checks and early sign-off.
 | `make tap_tile-scan-shift`, `make merlot_dce-scan-shift` | shift simulation through every chain of the final netlists |
 | `make timing-checks` | flat timing, clock skew and loop slack from the sign-off runs' netlists and parasitics |
 | `make power-density` | current density of the grids from the sign-off runs' drop analysis |
+| `make timing-kit-liberty` | the same timing checks with the kit's own Liberty release (0.1.4) for the standard cells; fails at present (`runs/kit_liberty.rst`) |
 | `make timing-selftest`, `make power-selftest`, `make *-scan-shift-self-test` | the own checks on planted bad inputs, each expected to fail |
 | `make xcheck` | four-state reset check in Icarus |
 | `make bench-taps16` | workload at TAPS = 16 |
