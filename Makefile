@@ -50,4 +50,5 @@ signoff:
 	$(MAKE) tap_tile-scan-shift merlot_dce-scan-shift || status=1; \
 	$(MAKE) timing-checks || status=1; \
 	$(MAKE) power-density || status=1; \
+	$(MAKE) antenna-deck || status=1; \
 	exit $$status

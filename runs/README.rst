@@ -121,8 +121,15 @@ Known weaknesses
   registers together, so its port paths differ slightly from sign-off's.
 * The tile's abstract carries gate and diffusion areas on its pins, but no
   metal areas of the tile's own wiring. The top still places a diode beside
-  every tile input and every gate that a tile output drives, and the kit's
-  stricter antenna deck was not run.
+  every tile input and every gate that a tile output drives.
+* The kit's KLayout antenna deck finds nothing in the tile's GDS or in the
+  top's GDS with the tiles and SRAMs merged (``make antenna-deck``). A
+  stricter copy of the deck, which does not count a driver that only a
+  higher metal joins, is reported beside it and not judged. It finds nothing
+  in the tile and one top net, into two gates of ``_09328_`` (a
+  ``sg13g2_mux2_1`` near the west edge), at a cumulative Metal1 and Metal2
+  ratio of 200.013 against 200, of which Metal2 gives 197.6. It was not
+  repaired.
 * Mutants that survive the bench in the signed-off run: at the top 1 of 30
   (``u_feeder0.read_pending`` never reset) and 1 of 20 in control logic
   (``u_tile3.u_update.product_load`` stuck at 1, whose proof by the sign-off

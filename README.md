@@ -48,7 +48,7 @@ uncertainties, on extracted parasitics.
 | IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.122% | sign-off `ir` | met |
 | current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 16.7% of the limit (Metal1 rails) | `make power-density` | met |
 | DRC, LVS | no violation | 0 and clean at both levels | sign-off `drc`, `lvs` | met |
-| antennas | no violation | 0 at both levels | sign-off `antenna` | met |
+| antennas | no violation | 0 at both levels; the kit's KLayout deck on the merged GDS 0 markers at both levels, its stricter copy (not judged) one top net at 200.013 against 200 (`runs/README.rst`) | sign-off `antenna`, `make antenna-deck` | met |
 | equivalence, RTL against netlist | every register and port matched | pass at both levels | sign-off `equiv`, `rtl` | met |
 | scan shift through every chain | every bit arrives | tile 1 chain of 1,740; top 8 chains (6 x 1,741, 887, 239) with 42 lockup latches, sum 11,572 | `make tap_tile-scan-shift merlot_dce-scan-shift` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` | met |
@@ -153,7 +153,7 @@ stitching with their floorplan and chain checks and early sign-off.
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels to GDS, `signoff run` whole at both levels, scan shift, flat timing, skew, loop slack and current density |
+| `make signoff` | both levels to GDS, `signoff run` whole at both levels, scan shift, flat timing, skew, loop slack, current density and the kit's antenna deck |
 | `make tap_tile-gds` | tile from ORFS synthesis to GDS |
 | `make tap_tile-views` | tile abstract and Liberty per corner, from the latest tile database |
 | `make merlot_dce-gds` | top from synthesis to GDS, with the tile and SRAM layouts merged |
@@ -162,6 +162,7 @@ stitching with their floorplan and chain checks and early sign-off.
 | `make tap_tile-scan-shift`, `make merlot_dce-scan-shift` | shift simulation through every chain of the final netlists |
 | `make timing-checks` | flat timing, clock skew and loop slack from the sign-off runs' netlists and parasitics |
 | `make power-density` | current density of the grids from the sign-off runs' drop analysis |
+| `make antenna-deck` | the kit's KLayout antenna deck on the tile's and the merged top's GDS, with a stricter copy reported beside it (`make antenna-deck-bad` on a planted fault) |
 | `make timing-kit-liberty` | the same timing checks with the kit's own Liberty release (0.1.4) for the standard cells; fails at present (`runs/kit_liberty.rst`) |
 | `make timing-selftest`, `make power-selftest`, `make *-scan-shift-self-test` | the own checks on planted bad inputs, each expected to fail |
 | `make xcheck` | four-state reset check in Icarus |
