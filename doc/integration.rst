@@ -139,6 +139,20 @@ The timing views and the SPEF carry no fill. The capacitance that the
 chip's fill adds to the macro's nets was not analysed, while the macro's
 setup margin is 0.043 ns at the slow corner.
 
+Antennas
+~~~~~~~~
+
+Every signal input that the macro reads carries its gate area in the
+abstract, and every output its diffusion area. No input has a diode inside
+the macro, so the chip must
+protect the wires that it joins to them. Inside the macro,
+``check_antennas`` of the sign-off run finds no violation at either level,
+and the kit's KLayout antenna deck finds no marker in the GDS with the tiles
+and SRAMs merged (``make antenna-deck`` on the build of c13cc07). A stricter
+copy of that deck, which does not count a driver that only a higher metal
+joins, flags one net of the top at a cumulative ratio of 200.013 against
+200 (``runs/README.rst``, section Known weaknesses).
+
 Pins and clocks
 ---------------
 
