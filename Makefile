@@ -28,12 +28,21 @@ ci-function:
 xcheck:
 	scripts/xcheck/run.sh
 
+# arithmetic units against their definitions, and against altered copies
+.PHONY: arith arith-bad
+
+arith:
+	THREADS=$(THREADS) tb/arith/run.sh
+
+arith-bad:
+	THREADS=$(THREADS) tb/arith/run.sh bad
+
 bench-taps16:
 	scripts/bench_taps16.sh
 
 # the flow and the function checks run side by side
 ci:
-	$(MAKE) -j3 ci-function xcheck ci-flow
+	$(MAKE) -j3 ci-function xcheck arith ci-flow
 
 # every level from its sources to GDS, then the sign-off command at both
 # levels and the own checks after layout

@@ -140,9 +140,14 @@ Known weaknesses
   and 1 of 20 in the tile, all proved equivalent, but it is an extra bench,
   which a release run does not count. The mutant numbers
   change with the RTL, since the draw follows its text.
-* The hand-written multipliers are shown equal to the specification's
-  formulas by simulation (exhaustive for the MAC's coefficient and sample
-  pairs), not by a formal proof.
+* ``make arith`` checks every hand-written arithmetic unit at each
+  parameter set of the design against its arithmetic, the Booth rows and the
+  squares by exhaustive simulation and the adders by ABC proofs
+  (``arith.rst``). The carry-save trees are proved level by level, and the
+  step from the levels to the whole tree is argued, not proved. The wiring
+  of the units into the MAC, the update, the combiner and the error unit is
+  checked by the testbenches only, and the synthesized netlist is not
+  compared here.
 * ABC's results move by about 0.25 ns between equivalent netlists.
 * The flow check of the continuous integration counts 43 lockup latches at
   the top, against 42 in the builds of ``make signoff``. It runs at 4

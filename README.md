@@ -148,7 +148,7 @@ where it cannot judge a target, the own checks below stand in.
 
 The test command is `make ci` (what `.ci/run` calls): the sign-off command's
 lock, design, bench, coverage and mutant checks at both levels, the
-four-state reset check, and both levels' flows through placement and scan
+four-state reset check, the proofs of the arithmetic units, and both levels' flows through placement and scan
 stitching with their floorplan and chain checks and early sign-off.
 
 | Target | Does |
@@ -166,6 +166,7 @@ stitching with their floorplan and chain checks and early sign-off.
 | `make timing-kit-liberty` | the same timing checks with the kit's own Liberty release (0.1.4) for the standard cells; fails at present (`runs/kit_liberty.rst`) |
 | `make timing-selftest`, `make power-selftest`, `make *-scan-shift-self-test` | the own checks on planted bad inputs, each expected to fail |
 | `make xcheck` | four-state reset check in Icarus |
+| `make arith`, `make arith-bad` | every multiplier and adder unit at each parameter set of the design against its arithmetic, by exhaustive simulation or ABC proof, and the same checks on altered units (`runs/arith.rst`) |
 | `make bench-taps16` | workload at TAPS = 16 |
 
 Stages are pinned to the thread count (`THREADS`, part of each stage's
@@ -178,7 +179,7 @@ inputs changes (`scripts/stage.sh`).
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbenches of the top and the tile, reference model, planted-fault runs |
+| `tb/` | testbenches of the top and the tile, reference model, planted-fault runs, proofs of mutants and of the arithmetic units |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the own Tcl stages, by level |
 | `signoff/` | sign-off configurations and limits |
