@@ -135,9 +135,21 @@ TopMetal1  25% to 70%    0.00%         6.28%
 TopMetal2  25% to 70%    0.00%         0.00%
 =========  ============  ============  ======
 
-The timing views and the SPEF carry no fill. The capacitance that the
-chip's fill adds to the macro's nets was not analysed, while the macro's
-setup margin is 0.043 ns at the slow corner.
+The timing views and the SPEF carry no fill, since the extraction leaves
+fill shapes out. ``make timing-fill-estimate`` gives an estimate of the
+cost: it places the platform's fill (``density_fill`` with the ORFS
+platform's rules, 2 x 5 um shapes kept 1.0 um from other metal) on both
+routed levels, extracts it as grounded metal, which couples more than the
+floating fill of a real chip, and times the macro flat at the slow corner.
+On the build of c13cc07 the fill raised the wire capacitance by 3.1% in the
+tile and 4.0% at the top and took flat setup from +0.046 ns to -0.068 ns
+(TNS -0.721 ns). The misses are the reset synchronizer's recovery path into
+tile 5 (-0.068 ns) and loop stage A+1 (-0.019 ns). The same fill adds only
+1.1%, 1.7% and 4.3% of the tile's area on Metal2 to Metal4, since the
+routing leaves few gaps that wide, so inside each tile these layers stay
+under 25%, the minimum that the kit sets for any 800 x 800 um window. A chip fill that must reach that minimum over the
+macro needs smaller shapes nearer the wiring (the kit allows 0.42 um), which
+will cost more than this estimate.
 
 Antennas
 ~~~~~~~~
@@ -362,7 +374,9 @@ design but which the chip must allow for:
   ``clk_core`` frequency at the slow corner.
 * The macro carries no metal fill, and its layers are under the kit's
   minimum densities (`Metal density and fill`_). The chip's fill covers
-  them, and its effect on the macro's timing is not in the views.
+  them, and its effect on the macro's timing is not in the views. Estimated
+  with grounded fill of the platform's shapes, it turns the slow corner's
+  setup slack to -0.068 ns.
 
 Software bring-up
 -----------------

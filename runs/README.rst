@@ -66,6 +66,7 @@ both, clean build    sign-off PASS  +0.043    0.000     +0.052  0         0    c
 top, skew floor      sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
 both, c13cc07 clean  sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
 both, kit Liberty    flat timing    -0.225    -7.195    +0.037                                     ``kit_liberty.rst``
+both, fill estimate  flat timing    -0.068    -0.721                                               ``fill.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
@@ -111,8 +112,10 @@ Known weaknesses
   ``signoff/merlot_dce.density.toml`` on the build of c13cc07, find no layer
   over a maximum and every metal under its minimum (Metal2 at 12.58% in the
   tile and 11.00% at the top, against 35%), so the chip's fill must cover
-  the macro. Its effect on the macro's timing was not analysed
-  (``doc/integration.rst``, section Metal density and fill).
+  the macro. Fill of the platform's shapes, extracted as grounded metal,
+  turns the slow corner's flat setup from +0.046 to -0.068 ns
+  (``fill.rst``), and fill dense enough for the kit's window minimum would
+  cost more.
 * The scan shift simulation is zero-delay and uses the typical Liberty's
   functions, so shift timing is left to static timing.
 * The current-density check judges straps and vias, not segments into cell

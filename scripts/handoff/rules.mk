@@ -12,7 +12,8 @@ handoff: merlot_dce-gds
 # The views are taken from the routed database as it stands, without asking
 # the flow whether its stages are current.
 handoff-views:
-	$(STAGE) -l $(HANDOFF)/logs/spef.log $(HANDOFF)/merlot_dce_slow.spef $(HANDOFF_COMMON) scripts/handoff/spef.tcl -- \
+	$(STAGE) -l $(HANDOFF)/logs/spef.log $(HANDOFF)/merlot_dce_slow.spef $(HANDOFF_COMMON) scripts/handoff/spef.tcl \
+	  scripts/timing/cut_resistance.tcl -- \
 	  $(OPENROAD) scripts/handoff/spef.tcl
 	$(foreach corner,slow fast,$(STAGE) -l $(HANDOFF)/logs/$(corner).log $(HANDOFF)/merlot_dce_$(corner).lib \
 	  $(HANDOFF_COMMON) $(HANDOFF)/merlot_dce_$(corner).spef constraints/merlot_dce.func.sdc scripts/handoff/views.tcl -- \

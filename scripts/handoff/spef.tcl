@@ -1,31 +1,11 @@
 source [file join [file dirname [info script]] .. .. flow merlot_dce settings.tcl]
+source [file join [file dirname [info script]] .. timing cut_resistance.tcl]
 
 set handoff $project_root/build/handoff
 file mkdir $handoff
 read_db $build_dir/6_final.odb
 
-# via resistance
-# The flow's setRC.tcl stored a tenth of the technology LEF's cut resistance
-# in the database. Each cut layer gets the LEF's own value back, as the
-# sign-off extraction does.
-set tech [[ord::get_db] getTech]
-set file [open $platform_dir/lef/sg13g2_tech.lef]
-set layer ""
-set cut 0
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^LAYER (\w+)} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {[regexp {^END } $line]} {
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    [$tech findLayer $layer] setResistance $ohms
-    puts "via resistance $layer $ohms"
-  }
-}
-close $file
+lef_cut_resistance $platform_dir/lef/sg13g2_tech.lef
 
 # extraction
 # The kit's OpenRCX rules are nominal only. The corners scale every

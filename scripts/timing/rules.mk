@@ -70,6 +70,25 @@ timing-checks: timing-sessions
 timing-kit-liberty:
 	$(MAKE) --no-print-directory timing-checks FLAT_LIBERTY=kit TIMING_CHECKS=$(TIMING_CHECKS)/kit_liberty
 
+# an estimate of the chip's fill: the platform's fill placed by density_fill
+# on both routed levels, extracted as grounded metal and timed flat at the
+# slow corner
+FILL_OUT ?= $(TIMING_CHECKS)/fill
+FILL_SESSION = $(FILL_OUT)/flat/func.slow_1p08V_125C
+
+.PHONY: timing-fill-estimate
+timing-fill-estimate:
+	mkdir -p $(FILL_OUT)/flat
+	FILL_DATABASE=$(FLAT_TILE)/layout/final.odb FILL_NETLIST=$(FLAT_TILE)/layout/final.v FILL_OUT=$(FILL_OUT)/tap_tile \
+	  $(TIMING_OPENROAD) scripts/timing/fill.tcl > $(FILL_OUT)/tap_tile.log 2>&1
+	FILL_DATABASE=$(FLAT_TOP)/layout/final.odb FILL_NETLIST=$(FLAT_TOP)/layout/final.v FILL_OUT=$(FILL_OUT)/merlot_dce \
+	  $(TIMING_OPENROAD) scripts/timing/fill.tcl > $(FILL_OUT)/merlot_dce.log 2>&1
+	FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_LIBERTY=platform FLAT_TILE=$(FILL_OUT)/tap_tile \
+	  FLAT_TOP=$(FILL_OUT)/merlot_dce FLAT_OUT=$(FILL_SESSION) \
+	  sta -no_init -exit scripts/timing/flat.tcl > $(FILL_SESSION).log 2>&1
+	$(TIMING_PYTHON) scripts/timing/flat_timing.py --folder $(FILL_OUT)/flat --tile $(FILL_OUT)/tap_tile \
+	  --top $(FILL_OUT)/merlot_dce --out $(FILL_OUT)/flat_timing.rpt func.slow_1p08V_125C
+
 # each check once on doctored copies of the sessions, and once with a tile
 # parasitics file missing; every case must FAIL
 timing-selftest: timing-sessions

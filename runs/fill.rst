@@ -1,0 +1,50 @@
+Metal density and fill
+======================
+
+The layout carries no metal fill. The kit's density rules were run apart
+from sign-off on the clean build of c13cc07, with the sign-off
+configurations and ``density = true``
+(``signoff/tap_tile.density.toml``, ``signoff/merlot_dce.density.toml``,
+``--only drc``). No layer is over a maximum. Every metal is under its
+global minimum at both levels, Activ too at the top, and at the top Metal1
+to Metal5 are under the 25% minimum of the 800 x 800 um windows:
+
+.. code-block:: text
+
+   tap_tile    Metal2     Density % = 12.58%  [Min = 35.00%,  Max = 60.00%]
+   merlot_dce  Metal2     Density % = 11.00%  [Min = 35.00%,  Max = 60.00%]
+   merlot_dce  fail rule/M2Fil.h: 20 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler
+               coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+
+The layer table is in ``doc/integration.rst`` (section Metal density and
+fill).
+
+Fill estimate
+-------------
+
+OpenRCX leaves fill shapes out: the tile extracted before and after
+``density_fill`` gave the same 151.729 pF. ``make timing-fill-estimate``
+(``scripts/timing/fill.tcl``) therefore copies the fill onto a ground net of
+its own before extraction, which couples more than the floating fill of a
+chip and makes the estimate an upper bound for these shapes. It places the
+ORFS platform's fill (``fill.json``: 2 x 5 um shapes, 1.2 um apart and
+1.0 um from other metal) on the sign-off databases of both levels and times
+the macro flat at the slow corner. On the build of c13cc07
+(``TIMING_CHECKS=build/checks.s8``):
+
+=================================  ===============  ====================
+Figure                             without fill     with grounded fill
+=================================  ===============  ====================
+wire capacitance, tile (nominal)   151.729 pF       156.468 pF (+3.1%)
+wire capacitance, top (nominal)    326.407 pF       339.429 pF (+4.0%)
+flat setup, func slow              +0.046 ns        -0.068 ns (23 endpoints)
+reset synchronizer into tile 5     +0.090 ns        -0.068 ns
+loop A+1                           +0.047 ns        -0.019 ns
+flat hold, func slow               +0.133 ns        +0.182 ns
+=================================  ===============  ====================
+
+The fill covers 1.07%, 1.73% and 4.31% of the tile on Metal2 to Metal4, and
+36%, 45% and 45% on Metal5, TopMetal1 and TopMetal2, because the tile's
+routing leaves few gaps of 4.4 um. At the top it covers 1.4% to 7.7% of the
+outline on Metal1 to Metal5. The fast corner and the shift mode were not
+timed with fill.

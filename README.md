@@ -120,9 +120,10 @@ levels, and metal density. The full runs of `make signoff` hold the extra
 rules (862 rules at each level, no marker). The layout carries no metal
 fill, so the kit's density rules, run by `signoff/tap_tile.density.toml`
 and `signoff/merlot_dce.density.toml`, fail on every metal's minimum while
-no layer is over a maximum. Fill is left to the chip, and its effect on the
-macro's timing was not analysed (`doc/integration.rst`, section Metal
-density and fill). At the top the tile and the SRAMs are black boxes to
+no layer is over a maximum. Fill is left to the chip. Estimated with the
+platform's fill shapes extracted as grounded metal, it turns the slow
+corner's flat setup from +0.046 to -0.068 ns (`make timing-fill-estimate`,
+`runs/fill.rst`). At the top the tile and the SRAMs are black boxes to
 DRC, the tile having passed at its own level. Power leaves out glitches,
 since the activity comes from a simulation without cell delays.
 
@@ -163,6 +164,7 @@ stitching with their floorplan and chain checks and early sign-off.
 | `make timing-checks` | flat timing, clock skew and loop slack from the sign-off runs' netlists and parasitics |
 | `make power-density` | current density of the grids from the sign-off runs' drop analysis |
 | `make antenna-deck` | the kit's KLayout antenna deck on the tile's and the merged top's GDS, with a stricter copy reported beside it (`make antenna-deck-bad` on a planted fault) |
+| `make timing-fill-estimate` | flat timing at the slow corner with the platform's fill placed on both routed levels and extracted as grounded metal, an estimate of the chip's fill (`runs/fill.rst`) |
 | `make timing-kit-liberty` | the same timing checks with the kit's own Liberty release (0.1.4) for the standard cells; fails at present (`runs/kit_liberty.rst`) |
 | `make timing-selftest`, `make power-selftest`, `make *-scan-shift-self-test` | the own checks on planted bad inputs, each expected to fail |
 | `make xcheck` | four-state reset check in Icarus |
