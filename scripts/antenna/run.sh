@@ -2,9 +2,10 @@
 # usage: scripts/antenna/run.sh GDS TOPCELL OUT THREADS
 set -euo pipefail
 
-gds=$1
+# KLayout takes a relative report path from the layout's folder
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 threads=$4
 rules=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
