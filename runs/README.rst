@@ -65,6 +65,7 @@ top, bit and feeder  global route   -2.621                      0               
 both, clean build    sign-off PASS  +0.043    0.000     +0.052  0         0    cells 213,696       ``top_clock.rst``
 top, skew floor      sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
 both, c13cc07 clean  sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
+both, 66d73ae clean  sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
 both, kit Liberty    flat timing    -0.225    -7.195    +0.037                                     ``kit_liberty.rst``
 both, fill estimate  flat timing    -0.068    -0.721                                               ``fill.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================

@@ -11,14 +11,19 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 ![routed top level](runs/merlot_dce_route.png)
 
-Release 1.1 (tag `v1.1`) holds a **signed-off tile** and a **signed-off
+Release 1.2 (tag `v1.2`) holds a **signed-off tile** and a **signed-off
 top**: both pass `signoff run --release`, and every target that the
 project's own checks judge is met, the flat clk_core skew included
 (0.568 ns against 0.6 ns at the slow corner). The figures below come from
 one `make signoff THREADS=6` in a fresh clone of commit c13cc07 whose
-`build/` started empty. The design sources and flow of `v1.1` equal those
-of c13cc07, and the later commits change only `README.md`, `doc/`, `runs/`
-and `signoff/pending`, which is removed.
+`build/` started empty, and a second such run of commit 66d73ae gave the
+same top database byte for byte, the same tile netlist, DEF and views, and
+the same figures. The design sources and flow are those of `v1.1`. Against
+it, `v1.2` adds own checks and analyses: proofs of the arithmetic units,
+the kit's antenna deck, the kit's density rules, the macro's timing with
+the kit's own Liberty release, and an estimate of its timing with the
+chip's fill. The last two miss setup at the slow corner (see Closed and
+open).
 
 ## Targets and results
 
@@ -54,6 +59,7 @@ uncertainties, on extracted parasitics.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` | met |
 | mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20; tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
 | four-state reset check | no unknown control output | PASS | `make xcheck` | met |
+| arithmetic units | each multiplier and adder unit equal to its arithmetic | 85 instances in 15 parameter sets: Booth rows and squares exhaustive, adders proved (trees level by level) | `make arith` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
 | cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,532 top | sign-off figures | recorded |
 | power, workload | none set | 77.1 mW at the typical corner: six tiles 72.5 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.7 mW; split by group: clock tree 34.7%, registers 30.4%, logic 34.7%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
@@ -68,7 +74,8 @@ levels from ORFS synthesis through scan stitching with lockup latches,
 clock trees (the top's a trunk designed from the floorplan), routing, hold,
 skew and slew ECO stages, antenna repair, fill, GDS and hand-off views.
 Both levels pass `signoff run --release`. Flat timing across both levels,
-loop slack, scan shift through every chain and current density pass.
+loop slack, scan shift through every chain, current density, the kit's
+antenna deck on the merged GDS and the proofs of the arithmetic units pass.
 
 The flat clk_core skew, which four attempts had left open at 0.635 ns, is
 met since the skew floor stage lifts the earliest leaves of the top's tree
@@ -84,6 +91,15 @@ endpoints (loop stages A+1 and A+4 and the reset synchronizer's recovery
 into tile 5), while hold and every other corner pass
 (`make timing-kit-liberty` on the build of c13cc07, `runs/kit_liberty.rst`).
 
+Open against the chip's fill: the layout carries no metal fill, so the
+kit's density rules, run by `signoff/tap_tile.density.toml` and
+`signoff/merlot_dce.density.toml`, fail on every metal's minimum while no
+layer is over a maximum. Fill is left to the chip. The platform's fill
+shapes, extracted as grounded metal, turn the slow corner's flat setup from
++0.046 to -0.068 ns (`make timing-fill-estimate`, `runs/fill.rst`), and
+that fill leaves Metal2 to Metal4 under the kit's 25% window minimum
+inside the tiles.
+
 Limits of the hand-off views, listed in `doc/integration.rst`: the SPEF
 keeps nominal resistance at both corners, as the sign-off extraction does;
 the hand-off SDC picks its reference registers at the slow corner; the
@@ -92,40 +108,36 @@ and `scripts/handoff/views.tcl` writes them again because
 `write_timing_model` leaves that tree out. Other known weaknesses, the
 surviving mutants among them, are listed in `runs/README.rst`.
 
-## Release 1.1
+## Release 1.2
 
-`v1.1` holds the RTL, both testbenches and the reference model, the
-constraints, the flow, the sign-off configurations and limits, the
-documents and the run records. The views (GDS with tiles and SRAMs merged,
-LEF abstract, Liberty at the slow and fast corners, netlist, SPEF per
-corner, SDC per mode) are rebuilt by `make signoff` and `make handoff` into
-`build/handoff`, and are not committed. Against `v1.0` it adds the skew
-floor stage of the top's flow, which closes the flat clk_core skew, and the
-corrected clock-tree-path arcs of the macro's Liberty views.
+`v1.2` holds the RTL, both testbenches and the reference model, the
+constraints, the flow, the sign-off configurations and limits, the own
+checks, the documents and the run records. The views (GDS with tiles and
+SRAMs merged, LEF abstract, Liberty at the slow and fast corners, netlist,
+SPEF per corner, SDC per mode) are rebuilt by `make signoff` and
+`make handoff` into `build/handoff`, and are not committed. `v1.1` added
+the skew floor stage of the top's flow, which closes the flat clk_core
+skew, and the corrected clock-tree-path arcs of the macro's Liberty views.
+`v1.2` changes neither the design nor the flow.
 
-| Level | `make signoff` (clean build of c13cc07) | `signoff run --release` at `v1.1` |
+| Level | `make signoff` (clean builds of c13cc07 and 66d73ae) | `signoff run --release` at `v1.2` |
 |---|---|---|
 | `tap_tile` | SIGNOFF PASS, 29 checks | PASS |
 | `merlot_dce` | SIGNOFF PASS, 31 checks | PASS |
 
-Own checks on the same build: flat setup +0.046 ns and hold +0.051 ns,
+Own checks on the same builds: flat setup +0.046 ns and hold +0.051 ns,
 clk_core skew 0.568 ns slow, 0.368 ns typical and 0.297 ns fast, loop worst
 stage +0.046 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
-density 16.7% (top) and 9.8% (tile) of the limit, hand-off view check:
-pass.
+density 16.7% (top) and 9.8% (tile) of the limit, the kit's antenna deck
+without a marker at both levels, hand-off view check: pass.
 
 Not judged by the release runs, as their notes say: the kit's extra DRC
 rules, which a release run of more than 10,000 cells leaves out at both
 levels, and metal density. The full runs of `make signoff` hold the extra
-rules (862 rules at each level, no marker). The layout carries no metal
-fill, so the kit's density rules, run by `signoff/tap_tile.density.toml`
-and `signoff/merlot_dce.density.toml`, fail on every metal's minimum while
-no layer is over a maximum. Fill is left to the chip. Estimated with the
-platform's fill shapes extracted as grounded metal, it turns the slow
-corner's flat setup from +0.046 to -0.068 ns (`make timing-fill-estimate`,
-`runs/fill.rst`). At the top the tile and the SRAMs are black boxes to
-DRC, the tile having passed at its own level. Power leaves out glitches,
-since the activity comes from a simulation without cell delays.
+rules (862 rules at each level, no marker), and density is open as above.
+At the top the tile and the SRAMs are black boxes to DRC, the tile having
+passed at its own level. Power leaves out glitches, since the activity
+comes from a simulation without cell delays.
 
 ## RTL freeze
 
@@ -184,7 +196,7 @@ inputs changes (`scripts/stage.sh`).
 | `tb/` | testbenches of the top and the tile, reference model, planted-fault runs, proofs of mutants and of the arithmetic units |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the own Tcl stages, by level |
-| `signoff/` | sign-off configurations and limits |
-| `scripts/` | stage runner, floorplan and chain check, four-state check, scan shift, flat timing, current density, hand-off views |
+| `signoff/` | sign-off configurations and limits, and the configurations of the density runs |
+| `scripts/` | stage runner, floorplan and chain check, four-state check, scan shift, flat timing, current density, antenna deck, fill estimate, hand-off views |
 | `doc/` | specification, interface, floorplan, constraints, review, integration |
 | `runs/` | run table, run records, recorded sign-off figures, layout pictures |
