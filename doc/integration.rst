@@ -7,18 +7,21 @@ connect, time and test it, and how software brings the block up. Ports and
 registers are defined in the interface manual, the function and the frame
 schedule in the specification.
 
-This page describes release 1.1. The sign-off command passes at both levels
+This page describes release 1.2. The sign-off command passes at both levels
 on the build of commit c13cc07 from an empty build folder, whose design
 sources and flow are those of the release, with SIGNOFF PASS for the tile
 (``build/signoff/tap_tile``, 29 checks) and for the top
 (``build/signoff/merlot_dce``, 31 checks). They judged the routed top
 ``build/merlot_dce/6_final.odb`` (SHA-256 ``aff53252...``) and the tile
-database (``06e47e90...``). The targets that the project's own checks
-judge are met as well (see `Open items`_). Every
-figure on this page comes from that database, from those runs and the own
-checks that ``make signoff`` ran on them, or from the views that
-``make handoff-views`` wrote from the same database. They will change when
-the macro is built again and are to be refreshed by the same commands.
+database (``06e47e90...``). A second build from an empty folder, of commit
+66d73ae, wrote the same top database and the same tile DEF, netlist and
+views, and the same hand-off views apart from the write times in the SPEF
+and GDS files. The targets that the project's own
+checks judge are met as well (see `Open items`_). Every figure on this page
+comes from that database, from those runs and the own checks that
+``make signoff`` ran on them, or from the views that ``make handoff-views``
+wrote from the same database. They will change when the macro is built
+again and are to be refreshed by the same commands.
 
 Hand-off views
 --------------
