@@ -374,12 +374,17 @@ design but which the chip must allow for:
   meets hold (+0.037 ns) and every other corner and mode
   (``make timing-kit-liberty``, ``runs/kit_liberty.rst``). A chip that is
   signed off with the release must allow for this, for example by a lower
-  ``clk_core`` frequency at the slow corner.
+  ``clk_core`` frequency at the slow corner. Every failing path is a
+  single-cycle path of ``clk_core``, whose setup slack moves one for one
+  with the period, so the miss stands for a period of 7.368 ns (135.7 MHz)
+  at the slow corner. That figure is derived from the slack and was not
+  timed.
 * The macro carries no metal fill, and its layers are under the kit's
   minimum densities (`Metal density and fill`_). The chip's fill covers
   them, and its effect on the macro's timing is not in the views. Estimated
   with grounded fill of the platform's shapes, it turns the slow corner's
-  setup slack to -0.068 ns.
+  setup slack to -0.068 ns, on single-cycle paths of ``clk_core`` as well
+  (a period of 7.211 ns or 138.7 MHz, derived in the same way).
 
 Software bring-up
 -----------------

@@ -68,6 +68,8 @@ both, c13cc07 clean  sign-off PASS  +0.043    0.000     +0.051  0         0    c
 both, 66d73ae clean  sign-off PASS  +0.043    0.000     +0.051  0         0    cells 213,771       ``top_clock.rst``
 both, kit Liberty    flat timing    -0.225    -7.195    +0.037                                     ``kit_liberty.rst``
 both, fill estimate  flat timing    -0.068    -0.721                                               ``fill.rst``
+top, A+4 adder       tree, stopped  -0.886    -30.4     +0.051                 322,481 synth       ``top_regions.rst``
+top, adder TD place  placement      stopped                                                        ``top_regions.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by

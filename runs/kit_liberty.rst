@@ -50,10 +50,17 @@ flat clk_core skew, slow / fast    0.568 / 0.297 ns     0.582 / 0.308 ns
 
 Every other session (func fast and typical, shift slow and fast) meets setup
 and hold. The misses are the two loop stages that useful skew already
-carries (A+1 and A+4) and the reset synchronizer's recovery path into tile 5,
-whose launch the skew floor delays. With the release the macro does not meet
-140 MHz at the slow corner. The sign-off command reads the platform's copy,
+carries (A+1 and A+4) and the reset synchronizer's recovery path into tile
+5, whose launch the skew floor delays. With the release the macro does not
+meet 140 MHz at the slow corner. Every failing path is a single-cycle path
+of ``clk_core`` (loop stages and the reset synchronizer's recovery checks;
+the ``hclk`` and ``set_max_delay`` groups keep +3.842 and +0.849 ns), whose
+setup slack moves one for one with the period, so the release would meet the
+slow corner at a period of 7.368 ns (135.7 MHz). That figure is derived from
+the slack and was not timed. The sign-off command reads the platform's copy,
 and under it both levels pass, so the release's figures are an analysis
-beside sign-off. No attempt was made to close timing against the release.
-The target stays met as signed off, and this gap is an open item of the
-integration notes.
+beside sign-off. One change aimed at this gap, a parallel-prefix adder at
+A+4, was tried on the flow of release 1.2 and not kept, since the top's
+placement lost A+1 with it (``top_regions.rst``, section Prefix adder on the
+flow of release 1.2). The target stays met as signed off, and this gap is an
+open item of the integration notes.

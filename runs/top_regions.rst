@@ -527,3 +527,59 @@ on large groups, so a box that global placement packs to the target
 density at one end fails however much room the rest has. The floorplan of
 8e82299 stays, and the A+4 and A+1 paths are closed by the skew stage
 instead (``top_clock.rst``, section Useful skew within the spread).
+
+Prefix adder on the flow of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the kit's Liberty release 0.1.4, A+4 is the worst stage of the loop
+(-0.225 ns flat, ``kit_liberty.rst``), in the same ripple carry of
+``carry_save_tree``'s ``+``: 29 NAND stages from ``u_error.stage_rows_i[65]``
+to ``u_error.error_i[17]``. The first change of the table above was made
+again on the flow of release 1.2 (tree, route, skew and floor stages as
+released), to see whether that flow places it. The error unit's two trees
+became ``carry_save_reduce`` with six rows and a 27-bit ``prefix_adder``.
+Before any layout, ``make arith`` proved all 87 instances of the arithmetic
+units (16 parameter sets), and a one-off Yosys session proved the changed
+error unit equivalent to the released one, register for register
+(``equiv_make``, ``equiv_simple`` and ``equiv_induct``). A carry planted
+into the Q rail's adder failed that proof. The script was not kept, since
+the change was not kept. Both top runs below used 6 threads. Each started
+from the tile of the clean build of 66d73ae.
+
+=================================  ===========================  ===========================
+Figure                             release 1.2 (66d73ae)        prefix adder
+=================================  ===========================  ===========================
+top synthesis, cells / um2         7,919 / 316,764              8,686 / 322,481
+combiner box                       680.64 um wide, 6,250        722.88 um wide, 6,889
+                                   cells, 0.594 full            cells, 0.597 full
+placement WNS (ideal clocks)       +0.381 ns (reset into        +0.089 ns (``u_access.``
+                                   ``u_tile5``)                 ``cfg_applied[10]`` into a
+                                                                feeder0 SRAM)
+placement, A+1 worst               +0.571 ns                    +0.340 ns
+tree stage, slew violations        22                           375
+tree stage, start of setup repair  -0.001 ns                    -3.585 ns (``u_error.``
+                                                                ``held_modulus_i[9]``)
+tree stage, after setup repair     +0.041 ns                    -0.886 ns (421 buffers,
+                                                                310 cells resized)
+tree stage, end                    written                      DPL-0017 on ``_10144_``
+                                                                after 81 hold buffers
+=================================  ===========================  ===========================
+
+Before any repair (a session of the tree stage stopped after the clock
+balancing), the worst A+1 path ran from ``u_tile4/psum_q[4]`` to
+``u_combiner.sum_q[21]`` through 26 cells that alternate between x = 1973
+and x = 2393 um in the box, at -3.775 ns. Placed by wire length alone, the
+adder's cells go where the tile pins pull them. This is the fault of the
+first row above again, on a different netlist.
+
+A second run placed the same netlist with virtual timing-driven global
+placement (``global_placement -timing_driven -keep_resize_below_overflow
+0``), so that the resizer only sets net weights and keeps no buffers inside
+the regions. It stopped in the first timing-driven iteration (iteration 190,
+overflow 0.632) with ``[CRITICAL RSZ-2008] buffering pin _09605_/Y: wire step
+options empty``. ``_09605_`` is an ``sg13g2_inv_1`` of the synthesized logic.
+So the virtual mode stops as the full mode does (``top_placement.rst``).
+
+Neither run was carried further. Release 1.2 keeps the ripple carry at A+4,
+closed by four steps of useful skew. Its miss under the kit's release stays
+an open item of the integration notes.

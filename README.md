@@ -90,6 +90,11 @@ with it the macro misses setup at the slow corner by 0.225 ns on 143
 endpoints (loop stages A+1 and A+4 and the reset synchronizer's recovery
 into tile 5), while hold and every other corner pass
 (`make timing-kit-liberty` on the build of c13cc07, `runs/kit_liberty.rst`).
+All of them are single-cycle paths of `clk_core`, so the miss stands for a
+period of 7.368 ns (135.7 MHz), derived from the slack and not timed. A
+parallel-prefix adder at A+4, tried against this gap on the flow of this
+release, made the top's placement lose A+1 and was not kept
+(`runs/top_regions.rst`, section Prefix adder on the flow of release 1.2).
 
 Open against the chip's fill: the layout carries no metal fill, so the
 kit's density rules, run by `signoff/tap_tile.density.toml` and
