@@ -174,7 +174,10 @@ Known weaknesses
   timing (``top_clock.rst``, section Skew floor).
 * The top's placement moves with every change of its netlist, so a change
   of the RTL trades the paths that it mends for others (``top_clock.rst``,
-  section Error rows in stage 1).
+  section Error rows in stage 1). Global placement is by wire length
+  alone, since timing-driven placement stops with RSZ-2008, in its virtual
+  mode too (``top_regions.rst``, section Prefix adder on the flow of
+  release 1.2).
 * ``write_timing_model`` leaves a tile's own insertion out of the
   clock-tree-path arcs where a tile's clock pin is the earliest or latest
   sink. ``scripts/handoff/views.tcl`` writes the arcs again from
