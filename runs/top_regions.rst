@@ -578,7 +578,10 @@ placement (``global_placement -timing_driven -keep_resize_below_overflow
 the regions. It stopped in the first timing-driven iteration (iteration 190,
 overflow 0.632) with ``[CRITICAL RSZ-2008] buffering pin _09605_/Y: wire step
 options empty``. ``_09605_`` is an ``sg13g2_inv_1`` of the synthesized logic.
-So the virtual mode stops as the full mode does (``top_placement.rst``).
+A session of global placement alone, with only the slow corner's Liberty
+read, stopped at the same pin in the same iteration. So the virtual mode
+stops as the full mode does (``top_placement.rst``), and not for a second
+corner.
 
 Neither run was carried further. Release 1.2 keeps the ripple carry at A+4,
 closed by four steps of useful skew. Its miss under the kit's release stays
