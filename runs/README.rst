@@ -156,12 +156,15 @@ Known weaknesses
   compared here.
 * ABC's results move by about 0.25 ns between equivalent netlists.
 * The flow check of the continuous integration counts 43 lockup latches at
-  the top, against 42 in the builds of ``make signoff``. It runs at 4
-  threads instead of 6 and places the top against the tile's views from the
-  placed tile, since no routed tile exists there, so its placement and chain
-  order differ, and one more scan hop is longer than the lockup hop length
-  (``long`` 13 against 12 in ``build/merlot_dce/reports/chains.rpt``).
-  Which of the two differences moves the hop was not separated.
+  the top, against 42 in the builds of ``make signoff``. It places the top
+  against the tile's views from the placed tile, since no routed tile exists
+  there, so its placement and chain order differ, and one more scan hop is
+  longer than the lockup hop length (``long`` 13 against 12 in
+  ``build/merlot_dce/reports/chains.rpt``). The thread count plays no part:
+  the top placed at 4 threads against the routed tile's views of the clean
+  build of 66d73ae gave the same placement database (md5) and the same 42
+  latches as at 6 threads, and the top placed at 6 threads against CI's
+  placed-tile views gave CI's placement database and its 43.
 * The hand-off SPEF scales the nominal extraction's capacitance by 1.12 and
   0.88 as sign-off does, but keeps nominal resistance at both corners.
 * The feeder queues are held in the channels beside the SRAMs, where they
