@@ -17,6 +17,20 @@ read_corner_spef $build_dir/6_3_floor.spef
 eco_begin
 report_worst_slack -max -digits 3 > $report_dir/eco_setup_before.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+
+# extra margin on the loop and reset paths
+set loop_clock_pins [get_pins -of_objects [get_cells $eco_loop_registers] -filter "name == CLK"]
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "name == clk_core"]
+set registers [all_registers -cells]
+set_clock_uncertainty -setup $eco_loop_uncertainty $loop_clock_pins
+set_clock_uncertainty -setup $eco_reset_uncertainty $tile_clock_pins
+set_dont_touch $registers
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
+  -skip_last_gasp
+unset_dont_touch $registers
+unset_clock_uncertainty -setup $loop_clock_pins
+unset_clock_uncertainty -setup $tile_clock_pins
+
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

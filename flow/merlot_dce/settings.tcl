@@ -162,6 +162,19 @@ set skew_floor_launch_margin 0.25
 # read -0.285 ns once routed again. A second round in the skew stage, with
 # a margin of 0.25 ns, read -0.531 ns at the end, so there is one round.
 set eco_setup_margin 0.08
+# A+1 into the combiner's sum and the core reset's recovery into the tiles
+# are the paths that the kit's own Liberty release and the chip's fill press
+# hardest (runs/kit_liberty.rst, runs/fill.rst), with A+4 into the error
+# register. A second sizing round gives their capture clock pins a setup
+# uncertainty 0.45 ns above the specification's 0.2 ns, and the tiles' pins
+# 0.6 ns above it, since the top reads the tiles' reset inputs about 0.28 ns
+# early. Registers are kept and pins are not swapped in that round. With
+# both allowed, a larger launching register and swapped pins were routed
+# again longer, and A+4 read -0.180 ns after the route against +0.478 ns in
+# the round.
+set eco_loop_registers {u_combiner.sum_* u_error.error_*}
+set eco_loop_uncertainty 0.65
+set eco_reset_uncertainty 0.8
 
 # repair
 # Extracted slews ran past the limit at the tile pins and their diodes with
