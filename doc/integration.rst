@@ -7,21 +7,18 @@ connect, time and test it, and how software brings the block up. Ports and
 registers are defined in the interface manual, the function and the frame
 schedule in the specification.
 
-This page describes release 1.2. The sign-off command passes at both levels
-on the build of commit c13cc07 from an empty build folder, whose design
-sources and flow are those of the release, with SIGNOFF PASS for the tile
-(``build/signoff/tap_tile``, 29 checks) and for the top
+This page describes release 1.3. The sign-off command passes at both levels
+on the build of commit 5cf9368 from an empty build folder, with SIGNOFF
+PASS for the tile (``build/signoff/tap_tile``, 29 checks) and for the top
 (``build/signoff/merlot_dce``, 31 checks). They judged the routed top
-``build/merlot_dce/6_final.odb`` (SHA-256 ``aff53252...``) and the tile
-database (``06e47e90...``). A second build from an empty folder, of commit
-66d73ae, wrote the same top database and the same tile DEF, netlist and
-views, and the same hand-off views apart from the write times in the SPEF
-and GDS files. The targets that the project's own
-checks judge are met as well (see `Open items`_). Every figure on this page
-comes from that database, from those runs and the own checks that
-``make signoff`` ran on them, or from the views that ``make handoff-views``
-wrote from the same database. They will change when the macro is built
-again and are to be refreshed by the same commands.
+``build/merlot_dce/6_final.odb`` (SHA-256 ``6c277961...``) and the tile
+database (``ef84214c...``), whose DEF, netlist and views are those of
+release 1.2. The targets that the project's own checks judge are met as
+well (see `Open items`_). Every figure on this page comes from that
+database, from those runs and the own checks that ``make signoff`` ran on
+them, or from the views that ``make handoff-views`` wrote from the same
+database, unless it names another build. They will change when the macro
+is built again and are to be refreshed by the same commands.
 
 Hand-off views
 --------------
@@ -57,8 +54,8 @@ corner (maximum RC) and by 0.88 for the fast corner (minimum RC), the spread
 of the kit's minimum and maximum rule sets derived from Magic, which neither
 extraction reads. Resistance stays nominal at both corners, so the spread of
 wire resistance is not in the files. The totals,
-365.527 pF slow and 287.200 pF fast over 12,989 nets (``check.rpt`` of the
-views of c13cc07), equal those of the sign-off run.
+365.376 pF slow and 287.081 pF fast over 12,998 nets (``check.rpt`` of the
+views of 5cf9368), equal those of the sign-off run.
 
 Each Liberty view is written in an OpenROAD session that holds only its own
 corner, with that corner's SPEF, the functional constraints without their
@@ -113,10 +110,12 @@ Metal density and fill
 The macro's GDS holds no metal fill, and the chip's fill must bring every
 layer to the kit's minimum density, inside the macro's outline too. Filler
 cells fill the rows, so Activ and GatPoly come from the cells alone. The
-kit's density rules were run on the build of c13cc07 by
-``signoff run signoff/tap_tile.density.toml --only drc`` and the same for
-``merlot_dce`` (the sign-off configurations with ``density = true``), each
-into its own folder under ``build/signoff``. No layer is over a maximum at
+kit's density rules were run by
+``signoff run signoff/tap_tile.density.toml --only drc`` on the build of
+c13cc07, whose tile is that of the release, and by the same run of
+``signoff/merlot_dce.density.toml`` on the top of the release (the sign-off
+configurations with ``density = true``), each into its own folder under
+``build/signoff``. No layer is over a maximum at
 either level. Every metal is under its global minimum, and at the top
 Activ is too (33.64% against 35%), and Metal1 to Metal5 are under the 25%
 minimum of the 800 x 800 um windows (Metal1 in one window, Metal2 to Metal5
@@ -130,10 +129,10 @@ Layer      Limits        ``tap_tile``  top
 Activ      35% to 55%    37.27%        33.64%
 GatPoly    at least 15%  19.45%        21.59%
 Metal1     35% to 60%    31.51%        26.34%
-Metal2     35% to 60%    12.58%        11.00%
-Metal3     35% to 60%    16.67%        15.52%
+Metal2     35% to 60%    12.58%        11.01%
+Metal3     35% to 60%    16.67%        15.54%
 Metal4     35% to 60%    20.42%        16.67%
-Metal5     35% to 60%    9.20%         9.96%
+Metal5     35% to 60%    9.20%         9.95%
 TopMetal1  25% to 70%    0.00%         6.28%
 TopMetal2  25% to 70%    0.00%         0.00%
 =========  ============  ============  ======
@@ -144,10 +143,12 @@ cost: it places the platform's fill (``density_fill`` with the ORFS
 platform's rules, 2 x 5 um shapes kept 1.0 um from other metal) on both
 routed levels, extracts it as grounded metal, which couples more than the
 floating fill of a real chip, and times the macro flat at the slow corner.
-On the build of c13cc07 the fill raised the wire capacitance by 3.1% in the
-tile and 4.0% at the top and took flat setup from +0.046 ns to -0.068 ns
-(TNS -0.721 ns). The misses are the reset synchronizer's recovery path into
-tile 5 (-0.068 ns) and loop stage A+1 (-0.019 ns). The same fill adds only
+On the build of the release the fill raises the wire capacitance by 3.1%
+in the tile and 4.0% at the top and takes flat setup from +0.045 ns to
++0.032 ns, at loop stage A+4. In release 1.2 it gave -0.068 ns, on the
+reset synchronizer's recovery path into tile 5 and on loop stage A+1,
+which the ECO stage's second sizing round now gives more margin
+(``runs/fill.rst``). The same fill adds only
 1.1%, 1.7% and 4.3% of the tile's area on Metal2 to Metal4, since the
 routing leaves few gaps that wide, so inside each tile these layers stay
 under 25%, the minimum that the kit sets for any 800 x 800 um window. A chip fill that must reach that minimum over the
@@ -197,10 +198,10 @@ the first cycle after the release. In the ``shift`` mode both clocks run at
 
 The insertion delays in the table above are those the chip sees at the
 macro's clock pins, without derating (`Open items`_ gives how the tiles'
-own trees are counted). The skew check of the build of c13cc07
+own trees are counted). The skew check of the build of 5cf9368
 (``make timing-skew``, ``build/checks/clock_skew.rpt``) puts the flat skew of
-``clk_core`` at 0.568 ns at the slow corner, within the specification's
-0.6 ns, and at 0.368 ns typical and 0.297 ns fast. Neighbours on the delay line (a feeder and its first
+``clk_core`` at 0.571 ns at the slow corner, within the specification's
+0.6 ns, and at 0.368 ns typical and 0.284 ns fast. Neighbours on the delay line (a feeder and its first
 tile, or two adjacent tiles) differ by at most 0.191 ns at the slow corner
 (tile 3 to tile 4, launch later), inside the 0.3 ns that the tiles' budgets
 allow.
@@ -223,9 +224,9 @@ The budgets count from the mean arrival of the clock at the macro's
 registers, so a chip that launches from or captures at a register outside
 the macro must add its own clock's offset from that arrival. The Liberty
 views hold the resulting setup, hold and clock-to-output arcs. In the
-sign-off run of c13cc07 that mean is 2.682 ns for ``clk_core`` and 0.955 ns
+sign-off run of 5cf9368 that mean is 2.695 ns for ``clk_core`` and 0.955 ns
 for ``hclk`` at the slow corner, and no register on a port path lies more
-than 0.130 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
+than 0.132 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
 0.6 ns) from it.
 
 Scan
@@ -233,7 +234,7 @@ Scan
 
 Every flip-flop is a mux-D scan flip-flop in one of eight chains, each of a
 single clock domain, stitched by location after placement. The chains of
-the build of c13cc07 (``reports/chains.rpt``) hold 11,572 flip-flops:
+the build of 5cf9368 (``reports/chains.rpt``) hold 11,572 flip-flops:
 
 =====  ============  ============  ========  ===================================
 Chain  ``scan_in``   ``scan_out``  Clock     Flip-flops
@@ -261,9 +262,9 @@ against the skew between the branches. A latch adds no shift cycle, and the
 longest chain takes 1,741 shift cycles, 69.6 us at 25 MHz.
 
 ``make merlot_dce-scan-shift`` shifts a pattern through every chain of the
-final netlists, and on the build of c13cc07 all eight chains passed. The
+final netlists, and on the build of 5cf9368 all eight chains passed. The
 simulation is zero-delay, so shift timing rests on static timing, where the
-sign-off run gives the ``shift`` mode +0.902 ns of setup at the slow corner
+sign-off run gives the ``shift`` mode +0.901 ns of setup at the slow corner
 and +0.051 ns of hold at the fast corner.
 
 Power
@@ -276,7 +277,7 @@ TopVia2 arrays wherever its straps cross them. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the macro.
 
 The workload draws 77.1 mW at the typical corner in the sign-off run of
-c13cc07, of which the six tiles take 72.5 mW, each counted with the
+5cf9368, of which the six tiles take 72.5 mW, each counted with the
 12.07 mW of the tile's own run. That is about 64 mA on each rail at 1.2 V,
 or 1.2 mA for each stripe when all are fed. The Liberty views hold no power
 data. ``runs/power.rst`` splits the same figure by level and group.
@@ -295,12 +296,12 @@ tile sees at most the sum of both figures.
 Level  Limit       VDD                         VSS                        Run
 =====  ==========  ==========================  =========================  =========
 tile   1.0%        0.058% (0.70 mV)            0.066% (0.79 mV)           tap_tile
-top    2.0%        0.122% (1.47 mV)            0.121% (1.45 mV)           merlot_dce
-sum    3.0%        0.180% (2.17 mV)            0.187% (2.24 mV)
+top    2.0%        0.082% (0.99 mV)            0.121% (1.45 mV)           merlot_dce
+sum    3.0%        0.140% (1.69 mV)            0.187% (2.24 mV)
 =====  ==========  ==========================  =========================  =========
 
 The figures are the static analysis at 1.2 V with the workload's power of
-the sign-off runs of c13cc07 (``build/signoff/tap_tile`` and
+the sign-off runs of 5cf9368 (``build/signoff/tap_tile`` and
 ``build/signoff/merlot_dce``). The worst points of the two levels do
 not lie at the same place, so the sum is an upper bound.
 
@@ -309,7 +310,7 @@ macro's figures hold only if the chip's grid brings the supply to every
 stripe as the analysis assumed: each of the 53 ``VDD`` and 54 ``VSS``
 stripes fed along its length, not at its ends alone. A chip that holds its
 own cells to the same 3% from its pads can spend on its grid what the macro
-leaves, 2.82% of ``VDD`` and 2.81% of ``VSS`` (34 mV) with the present
+leaves, 2.86% of ``VDD`` and 2.81% of ``VSS`` (34 mV) with the present
 figures, and must then keep every point of the macro's stripes within that
 drop. The allowance shrinks if a later build of the macro comes closer to
 its limits.
@@ -319,12 +320,12 @@ Timing views and the loop
 
 The specification's targets are checked by the sign-off command at the
 slow, typical and fast corners with 5% derate on the routed, extracted
-layout. In the sign-off run of c13cc07 the top, with the tiles timed by
-their Liberty views, meets setup by 0.043 ns at the slow corner, on the
+layout. In the sign-off run of 5cf9368 the top, with the tiles timed by
+their Liberty views, meets setup by 0.045 ns at the slow corner, on the
 error register of stage A+4 (``u_error.error_i``), and hold by 0.051 ns at
 the fast corner. Timed flat with the six tiles' own netlists and parasitics
 (``make timing-flat``, ``build/checks/flat_timing.rpt``), the macro meets
-setup by 0.046 ns on the same path and hold by 0.051 ns. The loop's worst
+setup by 0.045 ns on the same path and hold by 0.051 ns. The loop's worst
 slack as recorded, stage by stage at both corners, is in
 ``loop_slack.rst``.
 
@@ -336,9 +337,12 @@ list. The flat ``clk_core`` skew, open in release 1.0 at 0.635 ns, is met
 since the top's flow delays the earliest leaves of its tree after routing
 (``runs/top_clock.rst``, section Skew floor). The useful skew that meets
 setup at A+1 and A+4 still makes the combiner's registers the latest of the
-clock (``u_combiner.sum_q[21]`` at 3.238 ns, slow), so the spread keeps
-only 0.032 ns of margin at the slow corner, and the reset synchronizer's
-recovery path into tile 5 keeps +0.090 ns in flat timing.
+clock (``u_combiner.sum_q[21]`` at 3.253 ns, slow), so the spread keeps
+only 0.029 ns of margin at the slow corner, and A+4 keeps +0.045 ns in flat
+timing. Since release 1.3 a second sizing round of the top's ECO stage
+gives A+1 +0.123 ns and the reset synchronizer's recovery path into tile 5
++0.481 ns, where release 1.2 had +0.047 and +0.090 ns
+(``runs/eco_margin.rst``).
 
 The views have the following limitations, which are not misses of the
 design but which the chip must allow for:
@@ -355,36 +359,36 @@ design but which the chip must allow for:
   of the macro, where a tile counts with the arrival at its clock pin plus
   the insertion range of the tile's own view (0.493 to 0.630 ns fast), not
   with its registers. ``write_timing_model`` picks the sinks by that sum but
-  writes only the pin arrival, which at the fast corner gave
-  ``max_clock_tree_path`` of ``clk_core`` as 0.741 ns (the clock pin of
-  ``u_tile3``), below the 1.072 ns minimum. ``scripts/handoff/views.tcl``
-  therefore writes every arc again as the full latency that
-  ``report_clock_latency -include_internal_latency`` gives for the same
-  sink (1.371 ns for that arc), and the view check fails on a maximum below
-  its minimum. With 5% derate this maximum reads 1.440 ns, while the flat
-  analysis of c13cc07, which also drives the clock port, puts the fast
-  ``clk_core`` register clock pins between 1.164 and 1.461 ns (late
+  writes only the pin arrival, which at the fast corner of the build of
+  c13cc07 gave ``max_clock_tree_path`` of ``clk_core`` as 0.741 ns (the
+  clock pin of ``u_tile3``), below the 1.072 ns minimum.
+  ``scripts/handoff/views.tcl`` therefore writes every arc again as the
+  full latency that ``report_clock_latency -include_internal_latency``
+  gives for the same sink (1.368 ns for that arc in this release, against a
+  minimum of 1.082 ns), and the view check fails on a maximum below its
+  minimum. With 5% derate this maximum reads 1.436 ns, while the flat
+  analysis of the release, which also drives the clock port, puts the fast
+  ``clk_core`` register clock pins between 1.174 and 1.458 ns (late
   arrival).
 * The standard cells are timed, in the views as in sign-off, with the ORFS
   platform's copy of the kit's Liberty (revision 0.1.3). The kit's own
   release (0.1.4) gives each input pin a capacitance range whose upper end
   lies about 10% above 0.1.3's value. Timed flat with it, the macro misses
-  setup at the slow corner by 0.225 ns on 143 endpoints (loop stages A+1
-  and A+4, and the reset synchronizer's recovery path into tile 5), and
-  meets hold (+0.037 ns) and every other corner and mode
+  setup at the slow corner by 0.209 ns on 115 endpoints (loop stages A+4
+  and A+1 at the top, and two paths inside the tiles by 0.040 and
+  0.021 ns), and meets hold (+0.037 ns) and every other corner and mode
   (``make timing-kit-liberty``, ``runs/kit_liberty.rst``). A chip that is
   signed off with the release must allow for this, for example by a lower
   ``clk_core`` frequency at the slow corner. Every failing path is a
   single-cycle path of ``clk_core``, whose setup slack moves one for one
-  with the period, so the miss stands for a period of 7.368 ns (135.7 MHz)
+  with the period, so the miss stands for a period of 7.352 ns (136.0 MHz)
   at the slow corner. That figure is derived from the slack and was not
   timed.
 * The macro carries no metal fill, and its layers are under the kit's
   minimum densities (`Metal density and fill`_). The chip's fill covers
   them, and its effect on the macro's timing is not in the views. Estimated
-  with grounded fill of the platform's shapes, it turns the slow corner's
-  setup slack to -0.068 ns, on single-cycle paths of ``clk_core`` as well
-  (a period of 7.211 ns or 138.7 MHz, derived in the same way).
+  with grounded fill of the platform's shapes, it leaves the slow corner's
+  setup slack at +0.032 ns (-0.068 ns in release 1.2).
 
 Software bring-up
 -----------------

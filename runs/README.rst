@@ -70,6 +70,10 @@ both, kit Liberty    flat timing    -0.225    -7.195    +0.037                  
 both, fill estimate  flat timing    -0.068    -0.721                                               ``fill.rst``
 top, A+4 adder       tree, stopped  -0.886    -30.4     +0.051                 322,481 synth       ``top_regions.rst``
 top, adder TD place  placement      stopped                                                        ``top_regions.rst``
+top, margin round 1  route (flow)   -0.180    -0.193    +0.051            0                        ``eco_margin.rst``
+top, margin round 2  sign-off PASS  +0.045    0.000     +0.051  0         0    cells 213,996       ``eco_margin.rst``
+both, margin, kit    flat timing    -0.209    -2.008    +0.037                                     ``kit_liberty.rst``
+both, margin, fill   flat timing    +0.032    0.000                                                ``fill.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
@@ -97,12 +101,15 @@ Known weaknesses
   7b1b1d7 fails (0.649 ns); a build of 8c8dd93 passes (0.519 ns).
 * The sizing round on the routed database reads its own result ahead of
   the extraction that follows it (+0.102 ns in the round, -0.285 ns after
-  the route), and rebuffering there stops with RSZ-0074.
+  the route), and rebuffering there stops with RSZ-0074. The second round,
+  which gives A+1, A+4 and the reset path more margin, read +0.205 ns at
+  A+4 and kept +0.045 ns after the route (``eco_margin.rst``).
 * Synthesis at both levels and the tile's placement time the standard cells
   with the kit's Liberty release (0.1.4), while sign-off, the top's own
   stages and the tile's stages from the tree on read the ORFS platform's
   copy (0.1.3). Timed flat with the release, the macro misses setup at the
-  slow corner by 0.225 ns (``kit_liberty.rst``).
+  slow corner by 0.209 ns (``kit_liberty.rst``), at A+4, at A+1 and on two
+  paths inside the tiles.
 * At placement the combiner and error unit keep the 0.8 ns margin that the
   routed clock needs in every stage from A+2 to A+5, but A+1 ends at
   0.753 ns (``top_rtl_changes.rst``).
@@ -116,9 +123,9 @@ Known weaknesses
   over a maximum and every metal under its minimum (Metal2 at 12.58% in the
   tile and 11.00% at the top, against 35%), so the chip's fill must cover
   the macro. Fill of the platform's shapes, extracted as grounded metal,
-  turns the slow corner's flat setup from +0.046 to -0.068 ns
-  (``fill.rst``), and fill dense enough for the kit's window minimum would
-  cost more.
+  takes the slow corner's flat setup from +0.045 to +0.032 ns
+  (``fill.rst``, -0.068 ns before the ECO stage's second sizing round), and
+  fill dense enough for the kit's window minimum would cost more.
 * The scan shift simulation is zero-delay and uses the typical Liberty's
   functions, so shift timing is left to static timing.
 * The current-density check judges straps and vias, not segments into cell
@@ -172,9 +179,11 @@ Known weaknesses
   (``top_regions.rst``). Setup at A+1 and A+4 is met by useful skew, which
   makes those registers the latest of the clock. The floor stage then
   delays the earliest leaves of the top's tree, so the flat clk_core skew
-  stays under 0.6 ns with a few hundredths of a nanosecond to spare, and the
-  reset synchronizer's recovery path into tile 5 keeps about 0.09 ns in flat
-  timing (``top_clock.rst``, section Skew floor).
+  stays under 0.6 ns with a few hundredths of a nanosecond to spare
+  (``top_clock.rst``, section Skew floor). A+4 keeps +0.045 ns in flat
+  timing. The ECO stage's second sizing round gave A+1 +0.123 ns and the
+  reset synchronizer's recovery path into tile 5 +0.481 ns, from +0.047 and
+  +0.090 ns (``eco_margin.rst``).
 * The top's placement moves with every change of its netlist, so a change
   of the RTL trades the paths that it mends for others (``top_clock.rst``,
   section Error rows in stage 1). Global placement is by wire length

@@ -48,3 +48,25 @@ The fill covers 1.07%, 1.73% and 4.31% of the tile on Metal2 to Metal4, and
 routing leaves few gaps of 4.4 um. At the top it covers 1.4% to 7.7% of the
 outline on Metal1 to Metal5. The fast corner and the shift mode were not
 timed with fill.
+
+With the second sizing round
+----------------------------
+
+``make timing-fill-estimate`` on the sign-off results of the build that
+added the ECO stage's second sizing round (``eco_margin.rst``) gave a
+positive slack. The tile is unchanged, with 156.468 pF of nominal wire
+capacitance with fill.
+
+=================================  ===============  ====================
+Figure                             without fill     with grounded fill
+=================================  ===============  ====================
+wire capacitance, top (nominal)    326.228 pF       339.241 pF (+4.0%)
+flat setup, func slow              +0.045 ns        +0.032 ns
+loop A+4                           +0.045 ns        +0.032 ns
+loop A+1                           +0.123 ns        +0.050 ns
+reset synchronizer into tile 5     +0.481 ns        +0.358 ns
+flat hold, func slow               +0.133 ns        +0.182 ns
+=================================  ===============  ====================
+
+The estimate rests on the platform's fill shapes, grounded, and not on the
+chip's fill, so the chip's own fill must still be timed with the macro.

@@ -64,3 +64,29 @@ A+4, was tried on the flow of release 1.2 and not kept, since the top's
 placement lost A+1 with it (``top_regions.rst``, section Prefix adder on the
 flow of release 1.2). The target stays met as signed off, and this gap is an
 open item of the integration notes.
+
+With the second sizing round
+----------------------------
+
+The ECO stage's second sizing round (``eco_margin.rst``) sizes the top's
+part of A+1 and of the reset path for more margin. ``make
+timing-kit-liberty`` on the sign-off results of the build of the commit
+that added it gave:
+
+=================================  ===================  ===================
+Figure (kit release 0.1.4)         release 1.2          second round
+=================================  ===================  ===================
+flat setup, func slow              -0.225 ns            -0.209 ns
+failing endpoints, func slow       143 (TNS -7.195 ns)  115 (TNS -2.008 ns)
+flat hold, worst (func fast)       +0.037 ns            +0.037 ns
+loop A+1 (``psum_to_combiner``)    -0.207 ns            -0.089 ns
+loop A+4 (``error_register``)      -0.225 ns            -0.209 ns
+reset synchronizer into tile 5     -0.014 ns            +0.377 ns
+T0 coefficient, inside the tiles   -0.040 ns            -0.040 ns
+T0 tap write, inside the tiles     -0.021 ns            -0.021 ns
+flat clk_core skew, slow / fast    0.582 / 0.308 ns     0.582 / 0.294 ns
+=================================  ===================  ===================
+
+The macro still misses 140 MHz at the slow corner with the release, now by
+0.209 ns at A+4, which stands for a period of 7.352 ns (136.0 MHz),
+derived from the slack in the same way and not timed.

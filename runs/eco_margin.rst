@@ -1,0 +1,120 @@
+Loop and reset margin in the ECO stage
+======================================
+
+Release 1.2 met every target, but three paths kept little margin in flat
+timing at the slow corner: loop stage A+1 (+0.047 ns), loop stage A+4
+(+0.046 ns) and the core reset synchronizer's recovery path into tile 5
+(+0.090 ns). The two analyses beside sign-off failed on the same paths: the
+kit's own Liberty release by 0.225 ns (``kit_liberty.rst``) and the
+estimate of the chip's fill by 0.068 ns (``fill.rst``). The top's placement
+does not take RTL changes on these paths (``top_regions.rst``, section
+Prefix adder on the flow of release 1.2), so the margin is sought on the
+routed database, in the ECO stage (``flow/merlot_dce/hold.tcl``).
+
+Change
+------
+
+The ECO stage sizes cells against the specification's uncertainties with a
+margin of 0.08 ns, ahead of hold repair. A second sizing round now follows
+it. For that round the capture clock pins of the combiner's sum registers
+(end of A+1) and of the error registers (end of A+4) take a setup
+uncertainty of 0.65 ns, and the tiles' clock pins 0.8 ns, since the top
+reads the tiles' reset inputs through their Liberty view about 0.28 ns
+above flat timing. Only paths into those pins then count as violating. The
+registers are kept and pins are not swapped. After the round the
+uncertainties are removed, and hold repair, slew repair and the route
+follow as before. The constraints are unchanged, and every check times
+the specification's 0.2 ns.
+
+Probe on the release database
+-----------------------------
+
+The round was first tried in a session on the signed-off database of the
+clean build of 66d73ae with its extraction, sizing alone, registers and
+pin swaps allowed. Figures are the round's own, before any route:
+
+===================================  ==============  ==============  ==============
+Figure                               release 1.2     +0.3 ns         +0.45 ns
+===================================  ==============  ==============  ==============
+cells resized                                        24              44
+A+4 into ``u_error.error_*``         +0.046 ns       +0.384 ns       +0.531 ns
+A+1 into ``u_combiner.sum_*``        +0.043 ns       +0.389 ns       +0.538 ns
+reset into ``u_tile5`` (its view)    +0.367 ns       +0.750 ns       +0.750 ns
+===================================  ==============  ==============  ==============
+
+The reset column had the tiles' pins at +0.6 ns in both runs.
+
+Stage runs
+----------
+
+Both runs rebuilt the top from synthesis with 6 threads against the tile
+of the clean build of 66d73ae. The placed, tree and floor-stage databases
+came out byte for byte equal to that build's.
+
+The first run raised the uncertainties for the stage's one sizing round,
+with registers and pin swaps allowed, as in the probe. The round resized
+49 cells and swapped 24 pins and read +0.478 ns at A+4. After the
+route and extraction A+4 read -0.180 ns::
+
+    final |  0 |  49 |  0 |  0 |  24 | +0.0% |  0.028 | ... | u_error.error_i\[17\]$_DFF_PN0_/D
+    worst slack max -0.180
+    -0.180 u_error.stage_rows_i[65]$_DFF_P_ u_error.error_i[17]$_DFF_PN0_
+
+The launching register ``u_error.stage_rows_i[65]`` had become an
+``sg13g2_sdfrbpq_2``. Legalized and routed again, its output net grew from
+0.039 to 0.062 pF, and the nets of the chain behind it grew too, so the
+path was 0.24 ns slower than before the round. A+1 ended at +0.232 ns.
+
+The second run keeps the stage's round as released (9 cells resized, 4
+pins swapped) and adds the second round, with the registers kept and no
+pin swaps. It resized 43 cells::
+
+    0*    |  0 |   0 |  0 |  0 |   4 | +0.0% | -0.436 | ... | u_error.error_i\[17\]$_DFF_PN0_/D
+    final |  0 |  43 |  0 |  0 |   4 | +0.0% | -0.245 | ... | u_error.error_i\[17\]$_DFF_PN0_/D
+
+Under the raised uncertainty, -0.245 ns at A+4 is +0.205 ns against the
+specification's. After the route A+4 read +0.045 ns, as before the change,
+A+1 +0.158 ns and the reset into tile 5 +0.739 ns at the tile's view. The
+round's gain at A+4 did not survive the route, and the cause was not
+traced.
+
+Results
+-------
+
+The second run was signed off (``signoff run signoff/merlot_dce.toml``:
+SIGNOFF PASS, 31 checks) and timed flat with the own checks:
+
+=====================================  =======================  =======================
+Figure                                 release 1.2 (66d73ae)    with the second round
+=====================================  =======================  =======================
+sign-off setup, func slow              +0.043 ns                +0.045 ns
+sign-off hold, fast / slow             +0.051 / +0.133 ns       +0.051 / +0.133 ns
+port-register skew, clk_core           0.130 ns                 0.132 ns
+cell area, top                         213,771 um2              213,996 um2
+flat setup, func slow                  +0.046 ns                +0.045 ns
+loop A+1                               +0.047 ns                +0.123 ns
+loop A+4                               +0.046 ns                +0.045 ns
+reset synchronizer into tile 5         +0.090 ns                +0.481 ns
+clk_core skew, slow / typical / fast   0.568 / 0.368 / 0.297    0.571 / 0.368 / 0.284
+kit Liberty, flat setup, func slow     -0.225 ns (143           -0.209 ns (115
+                                       endpoints, TNS -7.195)   endpoints, TNS -2.008)
+kit Liberty, A+1 / A+4 / reset         -0.207 / -0.225 /        -0.089 / -0.209 /
+                                       -0.014 ns                +0.377 ns
+fill estimate, flat setup, func slow   -0.068 ns                +0.032 ns
+=====================================  =======================  =======================
+
+With the platform's fill, grounded, the worst paths are A+4 (+0.032 ns),
+A+1 (+0.050 ns) and the reset into tile 5 (+0.358 ns), and the top's wire
+capacitance rises from 326.228 to 339.241 pF (+4.0%). With the kit's
+Liberty release the macro still misses at A+4, at A+1 and on two paths
+inside the tiles (T0 coefficient -0.040 ns, tap write -0.021 ns), which
+the top's flow does not reach.
+
+The clk_core spread at the slow corner rose by 0.003 ns. The registers
+and the clock tree are not sized, but the stage routes the trunk's nets
+again in every round (``flow/merlot_dce/eco_round.tcl``), around the
+signal wires that the round changed. The latest register,
+``u_combiner.sum_q[21]``, moved from 3.238 to 3.253 ns.
+
+Not run with the change: the fast corner and the shift mode with fill, as
+before.

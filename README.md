@@ -11,27 +11,25 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 ![routed top level](runs/merlot_dce_route.png)
 
-Release 1.2 (tag `v1.2`) holds a **signed-off tile** and a **signed-off
+Release 1.3 (tag `v1.3`) holds a **signed-off tile** and a **signed-off
 top**: both pass `signoff run --release`, and every target that the
 project's own checks judge is met, the flat clk_core skew included
-(0.568 ns against 0.6 ns at the slow corner). The figures below come from
-one `make signoff THREADS=6` in a fresh clone of commit c13cc07 whose
-`build/` started empty, and a second such run of commit 66d73ae gave the
-same top database byte for byte, the same tile netlist, DEF and views, and
-the same figures. The design sources and flow are those of `v1.1`. Against
-it, `v1.2` adds own checks and analyses: proofs of the arithmetic units,
-the kit's antenna deck, the kit's density rules, the macro's timing with
-the kit's own Liberty release, and an estimate of its timing with the
-chip's fill. The last two miss setup at the slow corner (see Closed and
+(0.571 ns against 0.6 ns at the slow corner). The figures below come from
+one `make signoff THREADS=6` in a fresh clone of commit 5cf9368 whose
+`build/` started empty. Against `v1.2`, the top's ECO stage has a second
+sizing round that gives loop stage A+1 and the core reset's recovery path
+into the tiles more margin (`runs/eco_margin.rst`). With it the estimate
+of the chip's fill passes, and the macro's timing with the kit's own
+Liberty release still misses setup at the slow corner (see Closed and
 open).
 
 ## Targets and results
 
-Figures come from the clean build of commit c13cc07 (`make signoff
+Figures come from the clean build of commit 5cf9368 (`make signoff
 THREADS=6` with `build/` empty): `signoff run` gives SIGNOFF PASS for
 `tap_tile` (29 checks) and for `merlot_dce` (31 checks, `record` included).
-Its top database is byte for byte that of the build on which the skew
-floor was first run (`runs/top_clock.rst`, section Skew floor).
+Its tile is byte for byte that of the clean builds of release 1.2 in its
+DEF, netlist and views.
 Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and the fast
 corner (1.32 V, -40 C) with minimum RC, 5% derate and the specification's
 uncertainties, on extracted parasitics.
@@ -40,17 +38,17 @@ uncertainties, on extracted parasitics.
 |---|---|---|---|---|
 | setup, every mode and corner, tile | slack not negative | +0.181 ns func slow, +18.0 ns shift | `signoff run signoff/tap_tile.toml` | met |
 | hold, every mode and corner, tile | slack not negative | +0.033 ns (fast) | same | met |
-| setup, top (tiles by their Liberty) | slack not negative | +0.043 ns func slow (A+4, `u_error.error_i`), +0.902 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
+| setup, top (tiles by their Liberty) | slack not negative | +0.045 ns func slow (A+4, `u_error.error_i`), +0.901 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
 | hold, top | slack not negative | +0.051 ns (fast), +0.133 ns (slow) | same | met |
-| port-register skew, top | 0.5 ns | 0.130 ns (clk_core), 0.048 ns (hclk) | same | met |
+| port-register skew, top | 0.5 ns | 0.132 ns (clk_core), 0.048 ns (hclk) | same | met |
 | slew, capacitance, fanout | 1.0 ns, Liberty limits, 8 | no pin over, both modes | sign-off `electrical` | met |
-| flat setup and hold across both levels | slack not negative | setup +0.046 ns func slow, hold +0.051 ns fast, +0.133 ns slow | `make timing-flat` | met |
-| clk_core skew, top and all tiles | 0.6 ns | 0.568 ns slow, 0.368 ns typical, 0.297 ns fast; hclk 0.098 ns | `make timing-skew` | met |
+| flat setup and hold across both levels | slack not negative | setup +0.045 ns func slow, hold +0.051 ns fast, +0.133 ns slow | `make timing-flat` | met |
+| clk_core skew, top and all tiles | 0.6 ns | 0.571 ns slow, 0.368 ns typical, 0.284 ns fast; hclk 0.098 ns | `make timing-skew` | met |
 | neighbour skew on the delay line | 0.3 ns | 0.191 ns slow (tile 3 to tile 4, launch later) | `make timing-skew` | met |
-| adaptation loop, worst stage | slack not negative | +0.046 ns at A+4 (error register), +0.047 ns at A+1; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
+| adaptation loop, worst stage | slack not negative | +0.045 ns at A+4 (error register), +0.123 ns at A+1; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
 | adaptation loop length | at most 12 cycles | 9 cycles in steady traffic, 12 for a late pair | RTL assertion, bench `test=phase` | closed on RTL |
 | output rate | one every 28 cycles | 28 | bench `test=workload`, sign-off figure | closed |
-| IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.122% | sign-off `ir` | met |
+| IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.121% | sign-off `ir` | met |
 | current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 16.7% of the limit (Metal1 rails) | `make power-density` | met |
 | DRC, LVS | no violation | 0 and clean at both levels | sign-off `drc`, `lvs` | met |
 | antennas | no violation | 0 at both levels; the kit's KLayout deck on the merged GDS 0 markers at both levels, its stricter copy (not judged) one top net at 200.013 against 200 (`runs/README.rst`) | sign-off `antenna`, `make antenna-deck` | met |
@@ -86,24 +84,24 @@ Open against a model that sign-off does not read: sign-off and the flow
 time the standard cells with the ORFS platform's copy of the kit's Liberty
 (revision 0.1.3). The kit's own release (0.1.4) gives every input pin a
 capacitance range whose upper end lies about 10% higher, and timed flat
-with it the macro misses setup at the slow corner by 0.225 ns on 143
-endpoints (loop stages A+1 and A+4 and the reset synchronizer's recovery
-into tile 5), while hold and every other corner pass
-(`make timing-kit-liberty` on the build of c13cc07, `runs/kit_liberty.rst`).
-All of them are single-cycle paths of `clk_core`, so the miss stands for a
-period of 7.368 ns (135.7 MHz), derived from the slack and not timed. A
-parallel-prefix adder at A+4, tried against this gap on the flow of this
-release, made the top's placement lose A+1 and was not kept
+with it the macro misses setup at the slow corner by 0.209 ns on 115
+endpoints (loop stages A+4 and A+1 at the top, and two paths inside the
+tiles by 0.040 and 0.021 ns), while hold and every other corner pass
+(`make timing-kit-liberty`, `runs/kit_liberty.rst`; -0.225 ns on 143
+endpoints in release 1.2). All of them are single-cycle paths of
+`clk_core`, so the miss stands for a period of 7.352 ns (136.0 MHz),
+derived from the slack and not timed. A parallel-prefix adder at A+4,
+tried against this gap, made the top's placement lose A+1 and was not kept
 (`runs/top_regions.rst`, section Prefix adder on the flow of release 1.2).
 
-Open against the chip's fill: the layout carries no metal fill, so the
-kit's density rules, run by `signoff/tap_tile.density.toml` and
+Left to the chip: the layout carries no metal fill, so the kit's density
+rules, run by `signoff/tap_tile.density.toml` and
 `signoff/merlot_dce.density.toml`, fail on every metal's minimum while no
-layer is over a maximum. Fill is left to the chip. The platform's fill
-shapes, extracted as grounded metal, turn the slow corner's flat setup from
-+0.046 to -0.068 ns (`make timing-fill-estimate`, `runs/fill.rst`), and
-that fill leaves Metal2 to Metal4 under the kit's 25% window minimum
-inside the tiles.
+layer is over a maximum. The platform's fill shapes, extracted as grounded
+metal, take the slow corner's flat setup from +0.045 to +0.032 ns
+(`make timing-fill-estimate`, `runs/fill.rst`; -0.068 ns in release 1.2).
+That fill leaves Metal2 to Metal4 under the kit's 25% window minimum
+inside the tiles, and a denser fill was not timed.
 
 Limits of the hand-off views, listed in `doc/integration.rst`: the SPEF
 keeps nominal resistance at both corners, as the sign-off extraction does;
@@ -113,33 +111,35 @@ and `scripts/handoff/views.tcl` writes them again because
 `write_timing_model` leaves that tree out. Other known weaknesses, the
 surviving mutants among them, are listed in `runs/README.rst`.
 
-## Release 1.2
+## Release 1.3
 
-`v1.2` holds the RTL, both testbenches and the reference model, the
+`v1.3` holds the RTL, both testbenches and the reference model, the
 constraints, the flow, the sign-off configurations and limits, the own
 checks, the documents and the run records. The views (GDS with tiles and
 SRAMs merged, LEF abstract, Liberty at the slow and fast corners, netlist,
 SPEF per corner, SDC per mode) are rebuilt by `make signoff` and
 `make handoff` into `build/handoff`, and are not committed. `v1.1` added
 the skew floor stage of the top's flow, which closes the flat clk_core
-skew, and the corrected clock-tree-path arcs of the macro's Liberty views.
-`v1.2` changes neither the design nor the flow.
+skew, and `v1.2` added own checks and analyses. `v1.3` adds the second
+sizing round of the top's ECO stage, so the top's database and views
+differ from those of `v1.2`. The RTL, the tile and the top's stages up to
+the floor stage are unchanged.
 
-| Level | `make signoff` (clean builds of c13cc07 and 66d73ae) | `signoff run --release` at `v1.2` |
+| Level | `make signoff` (clean build of 5cf9368) | `signoff run --release` at `v1.3` |
 |---|---|---|
 | `tap_tile` | SIGNOFF PASS, 29 checks | PASS |
 | `merlot_dce` | SIGNOFF PASS, 31 checks | PASS |
 
-Own checks on the same builds: flat setup +0.046 ns and hold +0.051 ns,
-clk_core skew 0.568 ns slow, 0.368 ns typical and 0.297 ns fast, loop worst
-stage +0.046 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
+Own checks on the same build: flat setup +0.045 ns and hold +0.051 ns,
+clk_core skew 0.571 ns slow, 0.368 ns typical and 0.284 ns fast, loop worst
+stage +0.045 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
 density 16.7% (top) and 9.8% (tile) of the limit, the kit's antenna deck
 without a marker at both levels, hand-off view check: pass.
 
 Not judged by the release runs, as their notes say: the kit's extra DRC
 rules, which a release run of more than 10,000 cells leaves out at both
 levels, and metal density. The full runs of `make signoff` hold the extra
-rules (862 rules at each level, no marker), and density is open as above.
+rules (862 rules at each level, no marker), and density is left to the chip as above.
 At the top the tile and the SRAMs are black boxes to DRC, the tile having
 passed at its own level. Power leaves out glitches, since the activity
 comes from a simulation without cell delays.
