@@ -164,7 +164,7 @@ the macro, so the chip must
 protect the wires that it joins to them. Inside the macro,
 ``check_antennas`` of the sign-off run finds no violation at either level,
 and the kit's KLayout antenna deck finds no marker in the GDS with the tiles
-and SRAMs merged (``make antenna-deck`` on the build of c13cc07). A stricter
+and SRAMs merged (``make antenna-deck`` on the build of 5cf9368). A stricter
 copy of that deck, which does not count a driver that only a higher metal
 joins, flags one net of the top at a cumulative ratio of 200.013 against
 200 (``runs/README.rst``, section Known weaknesses).

@@ -74,13 +74,14 @@ top, margin round 1  route (flow)   -0.180    -0.193    +0.051            0     
 top, margin round 2  sign-off PASS  +0.045    0.000     +0.051  0         0    cells 213,996       ``eco_margin.rst``
 both, margin, kit    flat timing    -0.209    -2.008    +0.037                                     ``kit_liberty.rst``
 both, margin, fill   flat timing    +0.032    0.000                                                ``fill.rst``
+both, 5cf9368 clean  sign-off PASS  +0.045    0.000     +0.051  0         0    cells 213,996       ``eco_margin.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
 ``make merlot_dce-image`` (``flow/merlot_dce/image.tcl``) and reduced to
 800 x 200 pixels with ImageMagick (``convert -resize 800x200 -colors 64``).
 ``merlot_dce_route.png`` is the routed top of the clean build of commit
-c13cc07, drawn by
+5cf9368, drawn by
 ``make merlot_dce-route-image`` and reduced the same way.
 
 Known weaknesses
@@ -143,11 +144,12 @@ Known weaknesses
   ``sg13g2_mux2_1`` near the west edge), at a cumulative Metal1 and Metal2
   ratio of 200.013 against 200, of which Metal2 gives 197.6. It was not
   repaired.
-* Mutants that survive the bench in the signed-off run: at the top 1 of 30
-  (``u_feeder0.read_pending`` never reset) and 1 of 20 in control logic
-  (``u_tile3.u_update.product_load`` stuck at 1, whose proof by the sign-off
-  command ran out of time on a busy machine), in the tile 3 of 30 and 3 of
-  20. The project's own proofs show some of them equivalent, which the
+* Mutants that survive the bench in the signed-off run of 5cf9368: at the
+  top 1 of 30 (``u_feeder0.read_pending`` never reset) and none of 20 in
+  control logic, in the tile 3 of 30 and 3 of 20. In the run of c13cc07 one
+  control mutant survived at the top (``u_tile3.u_update.product_load``
+  stuck at 1), whose proof by the sign-off command ran out of time on a
+  busy machine. The project's own proofs show some of them equivalent, which the
   sign-off figures do not count (``coverage.rst``). The tile bench
   ``tb/tile_tb.sv`` catches tile mutants 99 and 109, which leaves 3 of 30
   and 1 of 20 in the tile, all proved equivalent, but it is an extra bench,

@@ -82,7 +82,13 @@ Results
 -------
 
 The second run was signed off (``signoff run signoff/merlot_dce.toml``:
-SIGNOFF PASS, 31 checks) and timed flat with the own checks:
+SIGNOFF PASS, 31 checks) and timed flat with the own checks. A ``make
+signoff THREADS=6`` in a fresh clone of 5cf9368, the commit of the change,
+with ``build/`` empty, then wrote the same top database byte for byte and
+the tile's DEF, netlist and views of release 1.2, gave SIGNOFF PASS at
+both levels (29 and 31 checks) and the same figures, and its own checks
+passed (scan shift, flat timing, skew, loop, current density, antenna
+deck):
 
 =====================================  =======================  =======================
 Figure                                 release 1.2 (66d73ae)    with the second round

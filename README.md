@@ -49,13 +49,13 @@ uncertainties, on extracted parasitics.
 | adaptation loop length | at most 12 cycles | 9 cycles in steady traffic, 12 for a late pair | RTL assertion, bench `test=phase` | closed on RTL |
 | output rate | one every 28 cycles | 28 | bench `test=workload`, sign-off figure | closed |
 | IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.121% | sign-off `ir` | met |
-| current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 16.7% of the limit (Metal1 rails) | `make power-density` | met |
+| current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 16.8% of the limit (Metal1 rails) | `make power-density` | met |
 | DRC, LVS | no violation | 0 and clean at both levels | sign-off `drc`, `lvs` | met |
 | antennas | no violation | 0 at both levels; the kit's KLayout deck on the merged GDS 0 markers at both levels, its stricter copy (not judged) one top net at 200.013 against 200 (`runs/README.rst`) | sign-off `antenna`, `make antenna-deck` | met |
 | equivalence, RTL against netlist | every register and port matched | pass at both levels | sign-off `equiv`, `rtl` | met |
 | scan shift through every chain | every bit arrives | tile 1 chain of 1,740; top 8 chains (6 x 1,741, 887, 239) with 42 lockup latches, sum 11,572 | `make tap_tile-scan-shift merlot_dce-scan-shift` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` | met |
-| mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20; tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
+| mutants | 85% of 30, 70% of 20 | top 29/30 and 20/20; tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
 | four-state reset check | no unknown control output | PASS | `make xcheck` | met |
 | arithmetic units | each multiplier and adder unit equal to its arithmetic | 85 instances in 15 parameter sets: Booth rows and squares exhaustive, adders proved (trees level by level) | `make arith` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
@@ -133,7 +133,7 @@ the floor stage are unchanged.
 Own checks on the same build: flat setup +0.045 ns and hold +0.051 ns,
 clk_core skew 0.571 ns slow, 0.368 ns typical and 0.284 ns fast, loop worst
 stage +0.045 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
-density 16.7% (top) and 9.8% (tile) of the limit, the kit's antenna deck
+density 16.8% (top) and 9.8% (tile) of the limit, the kit's antenna deck
 without a marker at both levels, hand-off view check: pass.
 
 Not judged by the release runs, as their notes say: the kit's extra DRC
