@@ -36,7 +36,7 @@ pin swaps allowed. Figures are the round's own, before any route:
 ===================================  ==============  ==============  ==============
 Figure                               release 1.2     +0.3 ns         +0.45 ns
 ===================================  ==============  ==============  ==============
-cells resized                                        24              44
+cells resized                                        28              44
 A+4 into ``u_error.error_*``         +0.046 ns       +0.384 ns       +0.531 ns
 A+1 into ``u_combiner.sum_*``        +0.043 ns       +0.389 ns       +0.538 ns
 reset into ``u_tile5`` (its view)    +0.367 ns       +0.750 ns       +0.750 ns
@@ -107,6 +107,8 @@ kit Liberty, flat setup, func slow     -0.225 ns (143           -0.209 ns (115
 kit Liberty, A+1 / A+4 / reset         -0.207 / -0.225 /        -0.089 / -0.209 /
                                        -0.014 ns                +0.377 ns
 fill estimate, flat setup, func slow   -0.068 ns                +0.032 ns
+IR drop, top, VDD / VSS                0.122 / 0.121%           0.082 / 0.121%
+power, workload                        77.11 mW                 77.11 mW
 =====================================  =======================  =======================
 
 With the platform's fill, grounded, the worst paths are A+4 (+0.032 ns),
