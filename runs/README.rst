@@ -75,6 +75,8 @@ top, margin round 2  sign-off PASS  +0.045    0.000     +0.051  0         0    c
 both, margin, kit    flat timing    -0.209    -2.008    +0.037                                     ``kit_liberty.rst``
 both, margin, fill   flat timing    +0.032    0.000                                                ``fill.rst``
 both, 5cf9368 clean  sign-off PASS  +0.045    0.000     +0.051  0         0    cells 213,996       ``eco_margin.rst``
+top, ECO in place    route (flow)   -0.230    -0.301    +0.051            0                        ``eco_margin.rst``
+top, loop padding    global route   -8.008    -392.4    -2.140  0                                  ``eco_margin.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
@@ -104,7 +106,11 @@ Known weaknesses
   the extraction that follows it (+0.102 ns in the round, -0.285 ns after
   the route), and rebuffering there stops with RSZ-0074. The second round,
   which gives A+1, A+4 and the reset path more margin, read +0.205 ns at
-  A+4 and kept +0.045 ns after the route (``eco_margin.rst``).
+  A+4 and kept +0.045 ns after the route, because the detailed placer
+  moves most resized cells out of the full rows around the error unit (up
+  to 162 um) and the round times them on their old wires. Sizing kept in
+  place, and free sites beside the loop's logic at placement, both ended
+  worse (``eco_margin.rst``, section Room around the error unit).
 * Synthesis at both levels and the tile's placement time the standard cells
   with the kit's Liberty release (0.1.4), while sign-off, the top's own
   stages and the tile's stages from the tree on read the ORFS platform's

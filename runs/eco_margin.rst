@@ -126,3 +126,71 @@ signal wires that the round changed. The latest register,
 
 Not run with the change: the fast corner and the shift mode with fill, as
 before.
+
+Room around the error unit
+--------------------------
+
+The cause of the lost gain at A+4 was traced on the databases of the clean
+build of 5cf9368. The second round was repeated in a session on the floor
+stage's database with its extraction, as ``hold.tcl`` runs it, and the
+resized cells were compared with the final database.
+
+* Before the ECO stage A+4 reads -0.194 ns. The two rounds resize 9 and 43
+  cells, and the round's own timing reads +0.205 ns at A+4.
+* The detailed placer moves 40 of the 50 resized cells (median 12.9 um, 33
+  of them further than 4 um and 14 further than 20 um, at most 162 um for
+  ``wire3651``), because every cell that was not resized is held in place
+  and the rows around the error unit are full. Counted in 20 um bins by
+  cell centers, the placed cells cover 67 to 133% of the bins between
+  x = 1780 and 1880 um and y = 20 and 140 um, next to the combiner box's
+  west edge, and 36 to 69% of those east of x = 1900 um below y = 100 um.
+* The routed worst path into ``u_error.error_i[17]`` runs through two of
+  the moved cells (``_06008_`` 41.9 um and ``_06012_`` 36.5 um from their
+  places), where the round's worst path had run through other cells::
+
+      round
+           3    0.046    0.165    0.180    3.527 ^ _06006_/Y (sg13g2_nand2_2)
+                         0.165    0.004    3.531 ^ _06011_/A (sg13g2_nand3_1)
+                         0.147    0.007    6.686 ^ _06112_/A (sg13g2_nand2_2)
+                                           0.205   slack (MET)
+      routed
+           3    0.052    0.180    0.195    3.558 ^ _06006_/Y (sg13g2_nand2_2)
+           1    0.042    0.243    0.279    3.844 v _06008_/Y (sg13g2_nand2_2)
+                         0.198    0.002    6.820 ^ _06112_/B (sg13g2_nand2_2)
+                                           0.045   slack (MET)
+
+So the round times its resized cells on their old wires, and its gain
+rests on moves that the route then pays for. Two changes were tried
+against this cause, and neither was kept:
+
+* In place. The round was repeated up to four times, each time
+  legalizing a trial placement and taking back every resize that moved
+  its cell further than 4 um. The passes took back 32, 6, 3 and 1 resizes,
+  and the last one read -0.585 ns under the raised uncertainty, so -0.135
+  ns against the specification's. After the route A+4 read -0.230 ns and
+  A+4's next bit -0.071 ns.
+* Room at placement. The 3,877 cells in the fan-in of the combiner's sum
+  registers and the error unit's stage and error registers were legalized
+  with one free site on each side (``set_placement_padding``). The first
+  legalization moved cells 5% further in total (179,204 against
+  170,117 um). At global route A+4 read -2.308 ns before repair and -0.953
+  ns after, the second global route ended with GRT-0115, and the stage
+  read -8.008 ns with 48 slew misses up to 8.86 ns (``_08195_/A``), where
+  the released flow reads +0.009 ns and none. The run was stopped there.
+
+=====================================  ==============  ==============  ==============
+Figure                                 released        in place        room at
+                                                                       placement
+=====================================  ==============  ==============  ==============
+resizes kept in the ECO rounds         50              30 (after 4     not reached
+                                                       passes)
+A+4, round's own timing                +0.205 ns       -0.135 ns       not reached
+A+4 after the route                    +0.045 ns       -0.230 ns       not reached
+global route, worst setup              +0.009 ns       +0.009 ns       -8.008 ns
+=====================================  ==============  ==============  ==============
+
+The ECO stage as released keeps the moves, which gain 0.239 ns at A+4 over
+the floor stage's database (-0.194 to +0.045 ns). More margin at A+4 needs
+room beside the error unit's adder that the placement keeps, without
+spreading the adder itself, or fewer logic levels in that stage
+(``kit_liberty.rst``).

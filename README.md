@@ -93,6 +93,10 @@ endpoints in release 1.2). All of them are single-cycle paths of
 derived from the slack and not timed. A parallel-prefix adder at A+4,
 tried against this gap, made the top's placement lose A+1 and was not kept
 (`runs/top_regions.rst`, section Prefix adder on the flow of release 1.2).
+The ECO stage's sizing does not reach further at A+4 either, because the
+rows around the error unit are full. Sizing kept in place and free sites
+beside the loop's logic at placement both ended worse than the released
+flow (`runs/eco_margin.rst`, section Room around the error unit).
 
 Left to the chip: the layout carries no metal fill, so the kit's density
 rules, run by `signoff/tap_tile.density.toml` and
