@@ -1,14 +1,21 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_round.tcl]
 
+# The stage runs twice. The second pass sizes again on the extraction of the
+# first one's route, because a round times its resized cells on their old
+# wires, and in the full rows around the error unit the detailed placer moves
+# most of them (runs/eco_margin.rst).
+set input $build_dir/$::env(ECO_INPUT)
+set output $build_dir/$::env(ECO_OUTPUT)
+
 load_timing
-read_db $build_dir/6_3_floor.odb
+read_db $input.odb
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells [lmap name $dont_use_cells {string cat */ $name}]]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-read_corner_spef $build_dir/6_3_floor.spef
+read_corner_spef $input.spef
 
 # setup in functional operation, then hold with the scan ports free as in
 # the tree's stage, both on the extracted wires of every corner. Setup is
@@ -79,10 +86,10 @@ eco_finish $report_dir/route_drc.rpt
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-eco_extract $build_dir/6_final.spef
+write_db $output.odb
+write_def $output.def
+write_verilog $output.v
+eco_extract $output.spef
 
 report_stage_timing route
 report_design_area > $report_dir/route_area.rpt

@@ -86,13 +86,15 @@ merlot_dce-floor: merlot_dce-skew
 	  $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl -- \
 	  sh -c '$(OPENROAD) $(TOP_FLOW)/floor.tcl && $(call TOP_CLOCK_REPORT,$(TOP_BUILD)/6_3_floor.odb)'
 
-# hold repair on the extracted database of the floor round, with its own
-# detailed route
+# setup margin and hold repair on the extracted database of the floor round,
+# with its own detailed route, in two passes
 merlot_dce-eco: merlot_dce-floor
 	$(STAGE) -l $(TOP_BUILD)/logs/6_4_hold.log $(TOP_BUILD)/6_final.odb \
 	  $(TOP_BUILD)/6_3_floor.odb $(TOP_BUILD)/6_3_floor.spef $(TOP_COMMON) $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/eco_round.tcl \
 	  $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl -- \
-	  sh -c '$(OPENROAD) $(TOP_FLOW)/hold.tcl && $(call TOP_CLOCK_REPORT,$(TOP_BUILD)/6_final.odb)'
+	  sh -c 'env ECO_INPUT=6_3_floor ECO_OUTPUT=6_4_hold $(OPENROAD) $(TOP_FLOW)/hold.tcl && \
+	    env ECO_INPUT=6_4_hold ECO_OUTPUT=6_final $(OPENROAD) $(TOP_FLOW)/hold.tcl && \
+	    $(call TOP_CLOCK_REPORT,$(TOP_BUILD)/6_final.odb)'
 
 # GDS streamed by KLayout with the tile's and the SRAM's layouts merged in
 merlot_dce-gds: merlot_dce-eco
