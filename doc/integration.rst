@@ -7,13 +7,13 @@ connect, time and test it, and how software brings the block up. Ports and
 registers are defined in the interface manual, the function and the frame
 schedule in the specification.
 
-This page describes release 1.3. The sign-off command passes at both levels
-on the build of commit 5cf9368 from an empty build folder, with SIGNOFF
+This page describes release 1.4. The sign-off command passes at both levels
+on the build of commit 4179fca from an empty build folder, with SIGNOFF
 PASS for the tile (``build/signoff/tap_tile``, 29 checks) and for the top
 (``build/signoff/merlot_dce``, 31 checks). They judged the routed top
-``build/merlot_dce/6_final.odb`` (SHA-256 ``6c277961...``) and the tile
+``build/merlot_dce/6_final.odb`` (SHA-256 ``4d3e56d6...``) and the tile
 database (``ef84214c...``), whose DEF, netlist and views are those of
-release 1.2. The targets that the project's own checks judge are met as
+releases 1.2 and 1.3. The targets that the project's own checks judge are met as
 well (see `Open items`_). Every figure on this page comes from that
 database, from those runs and the own checks that ``make signoff`` ran on
 them, or from the views that ``make handoff-views`` wrote from the same
@@ -54,8 +54,8 @@ corner (maximum RC) and by 0.88 for the fast corner (minimum RC), the spread
 of the kit's minimum and maximum rule sets derived from Magic, which neither
 extraction reads. Resistance stays nominal at both corners, so the spread of
 wire resistance is not in the files. The totals,
-365.376 pF slow and 287.081 pF fast over 12,998 nets (``check.rpt`` of the
-views of 5cf9368), equal those of the sign-off run.
+365.404 pF slow and 287.103 pF fast over 12,998 nets (``check.rpt`` of the
+views of 4179fca), equal those of the sign-off run.
 
 Each Liberty view is written in an OpenROAD session that holds only its own
 corner, with that corner's SPEF, the functional constraints without their
@@ -132,7 +132,7 @@ Metal1     35% to 60%    31.51%        26.34%
 Metal2     35% to 60%    12.58%        11.01%
 Metal3     35% to 60%    16.67%        15.54%
 Metal4     35% to 60%    20.42%        16.67%
-Metal5     35% to 60%    9.20%         9.95%
+Metal5     35% to 60%    9.20%         9.94%
 TopMetal1  25% to 70%    0.00%         6.28%
 TopMetal2  25% to 70%    0.00%         0.00%
 =========  ============  ============  ======
@@ -144,8 +144,9 @@ platform's rules, 2 x 5 um shapes kept 1.0 um from other metal) on both
 routed levels, extracts it as grounded metal, which couples more than the
 floating fill of a real chip, and times the macro flat at the slow corner.
 On the build of the release the fill raises the wire capacitance by 3.1%
-in the tile and 4.0% at the top and takes flat setup from +0.045 ns to
-+0.032 ns, at loop stage A+4. In release 1.2 it gave -0.068 ns, on the
+in the tile and 4.0% at the top and takes flat setup from +0.085 ns to
++0.065 ns, on feeder 1's write address into the enable of its first SRAM,
+with loop stage A+4 at +0.070 ns. In release 1.2 it gave -0.068 ns, on the
 reset synchronizer's recovery path into tile 5 and on loop stage A+1,
 which the ECO stage's second sizing round now gives more margin
 (``runs/fill.rst``). The same fill adds only
@@ -164,7 +165,7 @@ the macro, so the chip must
 protect the wires that it joins to them. Inside the macro,
 ``check_antennas`` of the sign-off run finds no violation at either level,
 and the kit's KLayout antenna deck finds no marker in the GDS with the tiles
-and SRAMs merged (``make antenna-deck`` on the build of 5cf9368). A stricter
+and SRAMs merged (``make antenna-deck`` on the build of 4179fca). A stricter
 copy of that deck, which does not count a driver that only a higher metal
 joins, flags one net of the top at a cumulative ratio of 200.013 against
 200 (``runs/README.rst``, section Known weaknesses).
@@ -198,10 +199,10 @@ the first cycle after the release. In the ``shift`` mode both clocks run at
 
 The insertion delays in the table above are those the chip sees at the
 macro's clock pins, without derating (`Open items`_ gives how the tiles'
-own trees are counted). The skew check of the build of 5cf9368
+own trees are counted). The skew check of the build of 4179fca
 (``make timing-skew``, ``build/checks/clock_skew.rpt``) puts the flat skew of
 ``clk_core`` at 0.571 ns at the slow corner, within the specification's
-0.6 ns, and at 0.368 ns typical and 0.284 ns fast. Neighbours on the delay line (a feeder and its first
+0.6 ns, and at 0.367 ns typical and 0.285 ns fast. Neighbours on the delay line (a feeder and its first
 tile, or two adjacent tiles) differ by at most 0.191 ns at the slow corner
 (tile 3 to tile 4, launch later), inside the 0.3 ns that the tiles' budgets
 allow.
@@ -224,9 +225,9 @@ The budgets count from the mean arrival of the clock at the macro's
 registers, so a chip that launches from or captures at a register outside
 the macro must add its own clock's offset from that arrival. The Liberty
 views hold the resulting setup, hold and clock-to-output arcs. In the
-sign-off run of 5cf9368 that mean is 2.695 ns for ``clk_core`` and 0.955 ns
+sign-off run of 4179fca that mean is 2.690 ns for ``clk_core`` and 0.955 ns
 for ``hclk`` at the slow corner, and no register on a port path lies more
-than 0.132 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
+than 0.133 ns (``clk_core``, limit 0.5 ns) or 0.048 ns (``hclk``, limit
 0.6 ns) from it.
 
 Scan
@@ -234,7 +235,7 @@ Scan
 
 Every flip-flop is a mux-D scan flip-flop in one of eight chains, each of a
 single clock domain, stitched by location after placement. The chains of
-the build of 5cf9368 (``reports/chains.rpt``) hold 11,572 flip-flops:
+the build of 4179fca (``reports/chains.rpt``) hold 11,572 flip-flops:
 
 =====  ============  ============  ========  ===================================
 Chain  ``scan_in``   ``scan_out``  Clock     Flip-flops
@@ -262,7 +263,7 @@ against the skew between the branches. A latch adds no shift cycle, and the
 longest chain takes 1,741 shift cycles, 69.6 us at 25 MHz.
 
 ``make merlot_dce-scan-shift`` shifts a pattern through every chain of the
-final netlists, and on the build of 5cf9368 all eight chains passed. The
+final netlists, and on the build of 4179fca all eight chains passed. The
 simulation is zero-delay, so shift timing rests on static timing, where the
 sign-off run gives the ``shift`` mode +0.901 ns of setup at the slow corner
 and +0.051 ns of hold at the fast corner.
@@ -277,7 +278,7 @@ TopVia2 arrays wherever its straps cross them. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the macro.
 
 The workload draws 77.1 mW at the typical corner in the sign-off run of
-5cf9368, of which the six tiles take 72.5 mW, each counted with the
+4179fca, of which the six tiles take 72.5 mW, each counted with the
 12.07 mW of the tile's own run. That is about 64 mA on each rail at 1.2 V,
 or 1.2 mA for each stripe when all are fed. The Liberty views hold no power
 data. ``runs/power.rst`` splits the same figure by level and group.
@@ -301,7 +302,7 @@ sum    3.0%        0.140% (1.69 mV)            0.187% (2.24 mV)
 =====  ==========  ==========================  =========================  =========
 
 The figures are the static analysis at 1.2 V with the workload's power of
-the sign-off runs of 5cf9368 (``build/signoff/tap_tile`` and
+the sign-off runs of 4179fca (``build/signoff/tap_tile`` and
 ``build/signoff/merlot_dce``). The worst points of the two levels do
 not lie at the same place, so the sum is an upper bound.
 
@@ -320,12 +321,12 @@ Timing views and the loop
 
 The specification's targets are checked by the sign-off command at the
 slow, typical and fast corners with 5% derate on the routed, extracted
-layout. In the sign-off run of 5cf9368 the top, with the tiles timed by
-their Liberty views, meets setup by 0.045 ns at the slow corner, on the
+layout. In the sign-off run of 4179fca the top, with the tiles timed by
+their Liberty views, meets setup by 0.085 ns at the slow corner, on the
 error register of stage A+4 (``u_error.error_i``), and hold by 0.051 ns at
 the fast corner. Timed flat with the six tiles' own netlists and parasitics
 (``make timing-flat``, ``build/checks/flat_timing.rpt``), the macro meets
-setup by 0.045 ns on the same path and hold by 0.051 ns. The loop's worst
+setup by 0.085 ns on the same path and hold by 0.051 ns. The loop's worst
 slack as recorded, stage by stage at both corners, is in
 ``loop_slack.rst``.
 
@@ -337,12 +338,12 @@ list. The flat ``clk_core`` skew, open in release 1.0 at 0.635 ns, is met
 since the top's flow delays the earliest leaves of its tree after routing
 (``runs/top_clock.rst``, section Skew floor). The useful skew that meets
 setup at A+1 and A+4 still makes the combiner's registers the latest of the
-clock (``u_combiner.sum_q[21]`` at 3.253 ns, slow), so the spread keeps
-only 0.029 ns of margin at the slow corner, and A+4 keeps +0.045 ns in flat
-timing. Since release 1.3 a second sizing round of the top's ECO stage
-gives A+1 +0.123 ns and the reset synchronizer's recovery path into tile 5
-+0.481 ns, where release 1.2 had +0.047 and +0.090 ns
-(``runs/eco_margin.rst``).
+clock (``u_combiner.sum_q[21]`` at 3.247 ns, slow), so the spread keeps
+only 0.029 ns of margin at the slow corner, and A+4 keeps +0.085 ns in flat
+timing. Since release 1.3 a second sizing round of the top's ECO stage,
+and since release 1.4 a second pass of that stage, give A+1 +0.264 ns and
+the reset synchronizer's recovery path into tile 5 +0.482 ns, where
+release 1.2 had +0.047 and +0.090 ns (``runs/eco_margin.rst``).
 
 The views have the following limitations, which are not misses of the
 design but which the chip must allow for:
@@ -364,31 +365,32 @@ design but which the chip must allow for:
   clock pin of ``u_tile3``), below the 1.072 ns minimum.
   ``scripts/handoff/views.tcl`` therefore writes every arc again as the
   full latency that ``report_clock_latency -include_internal_latency``
-  gives for the same sink (1.368 ns for that arc in this release, against a
-  minimum of 1.082 ns), and the view check fails on a maximum below its
-  minimum. With 5% derate this maximum reads 1.436 ns, while the flat
+  gives for the same sink (1.366 ns for that arc in this release, against a
+  minimum of 1.078 ns), and the view check fails on a maximum below its
+  minimum. With 5% derate this maximum reads 1.434 ns, while the flat
   analysis of the release, which also drives the clock port, puts the fast
-  ``clk_core`` register clock pins between 1.174 and 1.458 ns (late
+  ``clk_core`` register clock pins between 1.170 and 1.456 ns (late
   arrival).
 * The standard cells are timed, in the views as in sign-off, with the ORFS
   platform's copy of the kit's Liberty (revision 0.1.3). The kit's own
   release (0.1.4) gives each input pin a capacitance range whose upper end
   lies about 10% above 0.1.3's value. Timed flat with it, the macro misses
-  setup at the slow corner by 0.209 ns on 115 endpoints (loop stages A+4
-  and A+1 at the top, and two paths inside the tiles by 0.040 and
-  0.021 ns), and meets hold (+0.037 ns) and every other corner and mode
+  setup at the slow corner by 0.210 ns on 106 endpoints (loop stage A+4
+  and the enables of feeder 1's SRAMs at the top, and two paths inside
+  each tile by 0.040 and 0.021 ns), and meets hold (+0.037 ns) and every other corner and mode
   (``make timing-kit-liberty``, ``runs/kit_liberty.rst``). A chip that is
   signed off with the release must allow for this, for example by a lower
   ``clk_core`` frequency at the slow corner. Every failing path is a
   single-cycle path of ``clk_core``, whose setup slack moves one for one
-  with the period, so the miss stands for a period of 7.352 ns (136.0 MHz)
+  with the period, so the miss stands for a period of 7.353 ns (136.0 MHz)
   at the slow corner. That figure is derived from the slack and was not
   timed.
 * The macro carries no metal fill, and its layers are under the kit's
   minimum densities (`Metal density and fill`_). The chip's fill covers
   them, and its effect on the macro's timing is not in the views. Estimated
   with grounded fill of the platform's shapes, it leaves the slow corner's
-  setup slack at +0.032 ns (-0.068 ns in release 1.2).
+  setup slack at +0.065 ns (+0.032 ns in release 1.3, -0.068 ns in
+  release 1.2).
 
 Software bring-up
 -----------------

@@ -77,13 +77,17 @@ both, margin, fill   flat timing    +0.032    0.000                             
 both, 5cf9368 clean  sign-off PASS  +0.045    0.000     +0.051  0         0    cells 213,996       ``eco_margin.rst``
 top, ECO in place    route (flow)   -0.230    -0.301    +0.051            0                        ``eco_margin.rst``
 top, loop padding    global route   -8.008    -392.4    -2.140  0                                  ``eco_margin.rst``
+top, two ECO passes  sign-off PASS  +0.085    0.000     +0.051  0         0    cells 214,114       ``eco_margin.rst``
+both, 2 passes kit   flat timing    -0.210    -1.757    +0.037                                     ``kit_liberty.rst``
+both, 2 passes fill  flat timing    +0.065    0.000                                                ``fill.rst``
+both, 4179fca clean  sign-off PASS  +0.085    0.000     +0.051  0         0    cells 214,114       ``eco_margin.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
 ``make merlot_dce-image`` (``flow/merlot_dce/image.tcl``) and reduced to
 800 x 200 pixels with ImageMagick (``convert -resize 800x200 -colors 64``).
 ``merlot_dce_route.png`` is the routed top of the clean build of commit
-5cf9368, drawn by
+4179fca, drawn by
 ``make merlot_dce-route-image`` and reduced the same way.
 
 Known weaknesses
@@ -110,13 +114,15 @@ Known weaknesses
   moves most resized cells out of the full rows around the error unit (up
   to 162 um) and the round times them on their old wires. Sizing kept in
   place, and free sites beside the loop's logic at placement, both ended
-  worse (``eco_margin.rst``, section Room around the error unit).
+  worse (``eco_margin.rst``, section Room around the error unit). A
+  second pass of the stage on the first pass's extraction takes A+4 to
+  +0.085 ns, and a third gained nothing.
 * Synthesis at both levels and the tile's placement time the standard cells
   with the kit's Liberty release (0.1.4), while sign-off, the top's own
   stages and the tile's stages from the tree on read the ORFS platform's
   copy (0.1.3). Timed flat with the release, the macro misses setup at the
-  slow corner by 0.209 ns (``kit_liberty.rst``), at A+4, at A+1 and on two
-  paths inside the tiles.
+  slow corner by 0.210 ns (``kit_liberty.rst``), at A+4, at the enables of
+  feeder 1's SRAMs and on two paths inside the tiles.
 * At placement the combiner and error unit keep the 0.8 ns margin that the
   routed clock needs in every stage from A+2 to A+5, but A+1 ends at
   0.753 ns (``top_rtl_changes.rst``).
@@ -130,7 +136,7 @@ Known weaknesses
   over a maximum and every metal under its minimum (Metal2 at 12.58% in the
   tile and 11.00% at the top, against 35%), so the chip's fill must cover
   the macro. Fill of the platform's shapes, extracted as grounded metal,
-  takes the slow corner's flat setup from +0.045 to +0.032 ns
+  takes the slow corner's flat setup from +0.085 to +0.065 ns
   (``fill.rst``, -0.068 ns before the ECO stage's second sizing round), and
   fill dense enough for the kit's window minimum would cost more.
 * The scan shift simulation is zero-delay and uses the typical Liberty's
@@ -188,10 +194,10 @@ Known weaknesses
   makes those registers the latest of the clock. The floor stage then
   delays the earliest leaves of the top's tree, so the flat clk_core skew
   stays under 0.6 ns with a few hundredths of a nanosecond to spare
-  (``top_clock.rst``, section Skew floor). A+4 keeps +0.045 ns in flat
-  timing. The ECO stage's second sizing round gave A+1 +0.123 ns and the
-  reset synchronizer's recovery path into tile 5 +0.481 ns, from +0.047 and
-  +0.090 ns (``eco_margin.rst``).
+  (``top_clock.rst``, section Skew floor). A+4 keeps +0.085 ns in flat
+  timing. The ECO stage's second sizing round and its second pass gave A+1
+  +0.264 ns and the reset synchronizer's recovery path into tile 5
+  +0.482 ns, from +0.047 and +0.090 ns (``eco_margin.rst``).
 * The top's placement moves with every change of its netlist, so a change
   of the RTL trades the paths that it mends for others (``top_clock.rst``,
   section Error rows in stage 1). Global placement is by wire length

@@ -194,3 +194,58 @@ the floor stage's database (-0.194 to +0.045 ns). More margin at A+4 needs
 room beside the error unit's adder that the placement keeps, without
 spreading the adder itself, or fewer logic levels in that stage
 (``kit_liberty.rst``).
+
+Second pass on the extraction
+-----------------------------
+
+Since the round's estimate goes wrong through the moves that the route
+pays for, the ECO stage now runs twice (``flow/merlot_dce/hold.tcl`` with
+``ECO_INPUT`` and ``ECO_OUTPUT``, rule ``merlot_dce-eco``). The first pass
+is the stage as before and writes ``6_4_hold``. The second reads that
+database with its own extraction, so its rounds start from the wires of
+the first pass's route, and writes ``6_final``. Each pass is a session of
+its own, because the extraction drops the router's patches from the
+database in memory.
+
+On the build of 4179fca, the commit of the change, the second pass
+resized 1 cell in the first round and 19 in the second, which read
+-0.350 ns under the raised uncertainty (+0.100 ns against the
+specification's), and routed 78 nets again::
+
+    final |  0 |   1 |  0 |  0 |  0 | +0.0% |  0.100 | ... | u_error.error_i\[17\]$_DFF_PN0_/D
+    final |  0 |  19 |  0 |  0 |  0 | +0.0% | -0.350 | ... | u_error.error_i\[17\]$_DFF_PN0_/D
+    eco cells new or resized 18
+    eco nets routed again 78
+
+After the route A+4 read +0.085 ns. A third pass, run once in a session on
+that result, resized 3 cells and left A+4 at +0.085 ns, so the stage stops
+at two passes. Every figure below is from the sign-off run of that build
+and the own checks on it:
+
+=====================================  =======================  =======================
+Figure                                 one pass (5cf9368)       two passes (4179fca)
+=====================================  =======================  =======================
+sign-off setup, func slow              +0.045 ns                +0.085 ns
+sign-off hold, fast / slow             +0.051 / +0.133 ns       +0.051 / +0.133 ns
+port-register skew, clk_core           0.132 ns                 0.133 ns
+cell area, top                         213,996 um2              214,114 um2
+flat setup, func slow                  +0.045 ns                +0.085 ns
+loop A+1                               +0.123 ns                +0.264 ns
+loop A+4                               +0.045 ns                +0.085 ns
+reset synchronizer into tile 5         +0.481 ns                +0.482 ns
+clk_core skew, slow / typical / fast   0.571 / 0.368 / 0.284    0.571 / 0.367 / 0.285
+kit Liberty, flat setup, func slow     -0.209 ns (115           -0.210 ns (106
+                                       endpoints, TNS -2.008)   endpoints, TNS -1.757)
+kit Liberty, A+1 / A+4                 -0.089 / -0.209 ns       +0.030 / -0.210 ns
+fill estimate, flat setup, func slow   +0.032 ns                +0.065 ns
+IR drop, top, VDD / VSS                0.082 / 0.121%           0.082 / 0.121%
+power, workload                        77.11 mW                 77.11 mW
+=====================================  =======================  =======================
+
+With the kit's Liberty release the second pass mends the worst path of
+release 1.3 into ``u_error.error_i[17]`` (a rising output of
+``stage_rows_i[65]`` through ``_06050_``), as it does with sign-off's
+Liberty. The path with the opposite edges into the same register, through
+the ``sg13g2_nand3_1`` cells ``_06017_``, ``_06024_``, ``_06035_`` and
+``_06037_``, then reads -0.210 ns, so the miss at A+4 stays where it was
+(``kit_liberty.rst``).

@@ -70,3 +70,23 @@ flat hold, func slow               +0.133 ns        +0.182 ns
 
 The estimate rests on the platform's fill shapes, grounded, and not on the
 chip's fill, so the chip's own fill must still be timed with the macro.
+
+With the second pass of the ECO stage
+-------------------------------------
+
+``make timing-fill-estimate`` on the sign-off results of the build of
+4179fca, whose ECO stage runs in two passes (``eco_margin.rst``), gave:
+
+=================================  ===============  ====================
+Figure                             without fill     with grounded fill
+=================================  ===============  ====================
+wire capacitance, top (nominal)    326.254 pF       339.271 pF (+4.0%)
+flat setup, func slow              +0.085 ns        +0.065 ns
+loop A+4                           +0.085 ns        +0.070 ns
+loop A+1                           +0.264 ns        +0.190 ns
+reset synchronizer into tile 5     +0.482 ns        +0.358 ns
+flat hold, func slow               +0.133 ns        +0.182 ns
+=================================  ===============  ====================
+
+With fill the worst path is now feeder 1's write address into the enable
+of its first SRAM (``A_MEN``, +0.065 ns), ahead of A+4.

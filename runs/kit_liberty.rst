@@ -90,3 +90,44 @@ flat clk_core skew, slow / fast    0.582 / 0.308 ns     0.582 / 0.294 ns
 The macro still misses 140 MHz at the slow corner with the release, now by
 0.209 ns at A+4, which stands for a period of 7.352 ns (136.0 MHz),
 derived from the slack in the same way and not timed.
+
+With the second pass of the ECO stage
+-------------------------------------
+
+The ECO stage's second pass (``eco_margin.rst``, section Second pass on
+the extraction) sizes the top's part of A+1 and A+4 once more on the
+extraction of the first pass. ``make timing-kit-liberty`` on the sign-off
+results of the build of 4179fca, and a one-off listing of every failing
+endpoint in the same session setup (``report_checks -slack_max 0``, script
+not kept) on that build and on release 1.3, gave:
+
+=================================  ===================  ===================
+Figure (kit release 0.1.4)         release 1.3          two passes
+=================================  ===================  ===================
+flat setup, func slow              -0.209 ns            -0.210 ns
+failing endpoints, func slow       115 (TNS -2.008 ns)  106 (TNS -1.757 ns)
+flat hold, worst (func fast)       +0.037 ns            +0.037 ns
+loop A+1 (``psum_to_combiner``)    -0.089 ns            +0.030 ns
+loop A+4 (``error_register``)      -0.209 ns            -0.210 ns
+reset synchronizer into tile 5     +0.377 ns            +0.377 ns
+flat clk_core skew, slow / fast    0.582 / 0.294 ns     0.580 / 0.296 ns
+=================================  ===================  ===================
+
+The failing endpoints of the two passes are:
+
+=====================================================  =========  ==========
+Endpoints                                              Count      Worst (ns)
+=====================================================  =========  ==========
+``u_error.error_i[17]`` and ``[16]`` (A+4)             2          -0.210
+feeder 1's SRAMs, ``A_MEN`` (write address registers)  2          -0.054
+each tile, ``u_mac.operand_coef_q`` (T0 coefficient)   6 x 12     -0.040
+each tile, ``g_tap[*].weight_q`` (T0 tap write)        6 x 5      -0.021
+=====================================================  =========  ==========
+
+Release 1.3 failed on the same endpoints and on nine of the combiner's
+``sum_q`` registers (A+1, -0.089 ns), which now pass. The two SRAM enables
+of feeder 1 were among the 115 failing endpoints of release 1.3 already
+(-0.054 ns), and the list of misses above this section left them out.
+Every failing path is a single-cycle path of ``clk_core``, so the miss
+stands for a period of 7.353 ns (136.0 MHz), derived from the slack and not
+timed.

@@ -11,25 +11,26 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 ![routed top level](runs/merlot_dce_route.png)
 
-Release 1.3 (tag `v1.3`) holds a **signed-off tile** and a **signed-off
+Release 1.4 (tag `v1.4`) holds a **signed-off tile** and a **signed-off
 top**: both pass `signoff run --release`, and every target that the
 project's own checks judge is met, the flat clk_core skew included
 (0.571 ns against 0.6 ns at the slow corner). The figures below come from
-one `make signoff THREADS=6` in a fresh clone of commit 5cf9368 whose
-`build/` started empty. Against `v1.2`, the top's ECO stage has a second
-sizing round that gives loop stage A+1 and the core reset's recovery path
-into the tiles more margin (`runs/eco_margin.rst`). With it the estimate
+one `make signoff THREADS=6` in a fresh clone of commit 4179fca whose
+`build/` started empty. Against `v1.3`, the top's ECO stage runs in two
+passes, the second sizing again on the first one's extraction, which gives
+loop stages A+4 and A+1 more margin (`runs/eco_margin.rst`). The estimate
 of the chip's fill passes, and the macro's timing with the kit's own
 Liberty release still misses setup at the slow corner (see Closed and
 open).
 
 ## Targets and results
 
-Figures come from the clean build of commit 5cf9368 (`make signoff
+Figures come from the clean build of commit 4179fca (`make signoff
 THREADS=6` with `build/` empty): `signoff run` gives SIGNOFF PASS for
 `tap_tile` (29 checks) and for `merlot_dce` (31 checks, `record` included).
-Its tile is byte for byte that of the clean builds of release 1.2 in its
-DEF, netlist and views.
+Its tile is byte for byte that of the clean builds of releases 1.2 and 1.3
+in its DEF, netlist and views, and its top database is that of the
+incremental build of the same commit.
 Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and the fast
 corner (1.32 V, -40 C) with minimum RC, 5% derate and the specification's
 uncertainties, on extracted parasitics.
@@ -38,14 +39,14 @@ uncertainties, on extracted parasitics.
 |---|---|---|---|---|
 | setup, every mode and corner, tile | slack not negative | +0.181 ns func slow, +18.0 ns shift | `signoff run signoff/tap_tile.toml` | met |
 | hold, every mode and corner, tile | slack not negative | +0.033 ns (fast) | same | met |
-| setup, top (tiles by their Liberty) | slack not negative | +0.045 ns func slow (A+4, `u_error.error_i`), +0.901 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
+| setup, top (tiles by their Liberty) | slack not negative | +0.085 ns func slow (A+4, `u_error.error_i`), +0.901 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
 | hold, top | slack not negative | +0.051 ns (fast), +0.133 ns (slow) | same | met |
-| port-register skew, top | 0.5 ns | 0.132 ns (clk_core), 0.048 ns (hclk) | same | met |
+| port-register skew, top | 0.5 ns | 0.133 ns (clk_core), 0.048 ns (hclk) | same | met |
 | slew, capacitance, fanout | 1.0 ns, Liberty limits, 8 | no pin over, both modes | sign-off `electrical` | met |
-| flat setup and hold across both levels | slack not negative | setup +0.045 ns func slow, hold +0.051 ns fast, +0.133 ns slow | `make timing-flat` | met |
-| clk_core skew, top and all tiles | 0.6 ns | 0.571 ns slow, 0.368 ns typical, 0.284 ns fast; hclk 0.098 ns | `make timing-skew` | met |
+| flat setup and hold across both levels | slack not negative | setup +0.085 ns func slow, hold +0.051 ns fast, +0.133 ns slow | `make timing-flat` | met |
+| clk_core skew, top and all tiles | 0.6 ns | 0.571 ns slow, 0.367 ns typical, 0.285 ns fast; hclk 0.098 ns | `make timing-skew` | met |
 | neighbour skew on the delay line | 0.3 ns | 0.191 ns slow (tile 3 to tile 4, launch later) | `make timing-skew` | met |
-| adaptation loop, worst stage | slack not negative | +0.045 ns at A+4 (error register), +0.123 ns at A+1; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
+| adaptation loop, worst stage | slack not negative | +0.085 ns at A+4 (error register), +0.264 ns at A+1; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
 | adaptation loop length | at most 12 cycles | 9 cycles in steady traffic, 12 for a late pair | RTL assertion, bench `test=phase` | closed on RTL |
 | output rate | one every 28 cycles | 28 | bench `test=workload`, sign-off figure | closed |
 | IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.121% | sign-off `ir` | met |
@@ -84,26 +85,31 @@ Open against a model that sign-off does not read: sign-off and the flow
 time the standard cells with the ORFS platform's copy of the kit's Liberty
 (revision 0.1.3). The kit's own release (0.1.4) gives every input pin a
 capacitance range whose upper end lies about 10% higher, and timed flat
-with it the macro misses setup at the slow corner by 0.209 ns on 115
-endpoints (loop stages A+4 and A+1 at the top, and two paths inside the
-tiles by 0.040 and 0.021 ns), while hold and every other corner pass
-(`make timing-kit-liberty`, `runs/kit_liberty.rst`; -0.225 ns on 143
-endpoints in release 1.2). All of them are single-cycle paths of
-`clk_core`, so the miss stands for a period of 7.352 ns (136.0 MHz),
-derived from the slack and not timed. A parallel-prefix adder at A+4,
+with it the macro misses setup at the slow corner by 0.210 ns on 106
+endpoints (loop stage A+4 and the enables of feeder 1's SRAMs at the top,
+and two paths inside each tile by 0.040 and 0.021 ns), while hold and
+every other corner pass (`make timing-kit-liberty`, `runs/kit_liberty.rst`;
+-0.209 ns on 115 endpoints in release 1.3, -0.225 ns on 143 in release
+1.2). All of them are single-cycle paths of `clk_core`, so the miss
+stands for a period of 7.353 ns (136.0 MHz), derived from the slack and
+not timed. A parallel-prefix adder at A+4,
 tried against this gap, made the top's placement lose A+1 and was not kept
 (`runs/top_regions.rst`, section Prefix adder on the flow of release 1.2).
 The ECO stage's sizing does not reach further at A+4 either, because the
-rows around the error unit are full. Sizing kept in place and free sites
-beside the loop's logic at placement both ended worse than the released
-flow (`runs/eco_margin.rst`, section Room around the error unit).
+rows around the error unit are full. Its second pass mends the path that
+sign-off's Liberty finds worst there, while with the kit's release the
+path with the opposite edges takes its place at the same slack. Sizing
+kept in place and free sites beside the loop's logic at placement both
+ended worse than the released flow (`runs/eco_margin.rst`, sections Room
+around the error unit and Second pass on the extraction).
 
 Left to the chip: the layout carries no metal fill, so the kit's density
 rules, run by `signoff/tap_tile.density.toml` and
 `signoff/merlot_dce.density.toml`, fail on every metal's minimum while no
 layer is over a maximum. The platform's fill shapes, extracted as grounded
-metal, take the slow corner's flat setup from +0.045 to +0.032 ns
-(`make timing-fill-estimate`, `runs/fill.rst`; -0.068 ns in release 1.2).
+metal, take the slow corner's flat setup from +0.085 to +0.065 ns
+(`make timing-fill-estimate`, `runs/fill.rst`; +0.032 ns in release 1.3,
+-0.068 ns in release 1.2).
 That fill leaves Metal2 to Metal4 under the kit's 25% window minimum
 inside the tiles, and a denser fill was not timed.
 
@@ -115,28 +121,28 @@ and `scripts/handoff/views.tcl` writes them again because
 `write_timing_model` leaves that tree out. Other known weaknesses, the
 surviving mutants among them, are listed in `runs/README.rst`.
 
-## Release 1.3
+## Release 1.4
 
-`v1.3` holds the RTL, both testbenches and the reference model, the
+`v1.4` holds the RTL, both testbenches and the reference model, the
 constraints, the flow, the sign-off configurations and limits, the own
 checks, the documents and the run records. The views (GDS with tiles and
 SRAMs merged, LEF abstract, Liberty at the slow and fast corners, netlist,
 SPEF per corner, SDC per mode) are rebuilt by `make signoff` and
 `make handoff` into `build/handoff`, and are not committed. `v1.1` added
 the skew floor stage of the top's flow, which closes the flat clk_core
-skew, and `v1.2` added own checks and analyses. `v1.3` adds the second
-sizing round of the top's ECO stage, so the top's database and views
-differ from those of `v1.2`. The RTL, the tile and the top's stages up to
-the floor stage are unchanged.
+skew, `v1.2` added own checks and analyses, and `v1.3` the second sizing
+round of the top's ECO stage. `v1.4` runs that stage twice, so the top's
+database and views differ from those of `v1.3`. The RTL, the tile and the
+top's stages up to the floor stage are unchanged.
 
-| Level | `make signoff` (clean build of 5cf9368) | `signoff run --release` at `v1.3` |
+| Level | `make signoff` (clean build of 4179fca) | `signoff run --release` at `v1.4` |
 |---|---|---|
 | `tap_tile` | SIGNOFF PASS, 29 checks | PASS |
 | `merlot_dce` | SIGNOFF PASS, 31 checks | PASS |
 
-Own checks on the same build: flat setup +0.045 ns and hold +0.051 ns,
-clk_core skew 0.571 ns slow, 0.368 ns typical and 0.284 ns fast, loop worst
-stage +0.045 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
+Own checks on the same build: flat setup +0.085 ns and hold +0.051 ns,
+clk_core skew 0.571 ns slow, 0.367 ns typical and 0.285 ns fast, loop worst
+stage +0.085 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
 density 16.8% (top) and 9.8% (tile) of the limit, the kit's antenna deck
 without a marker at both levels, hand-off view check: pass.
 
