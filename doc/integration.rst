@@ -304,7 +304,13 @@ sum    3.0%        0.140% (1.69 mV)            0.187% (2.24 mV)
 The figures are the static analysis at 1.2 V with the workload's power of
 the sign-off runs of 4179fca (``build/signoff/tap_tile`` and
 ``build/signoff/merlot_dce``). The worst points of the two levels do
-not lie at the same place, so the sum is an upper bound.
+not lie at the same place, so the sum is an upper bound. In the top, read
+from the sign-off's voltage files (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``), the worst ``VDD`` point lies in the top row at
+the north edge, at x = 2135 to 2149 um among the input and hold buffers of
+branch 1's sample pins, midway between the TopMetal1 stripes at x = 2100 and
+2176 um, and the worst ``VSS`` point among the error unit's clock buffers
+near (2354, 196) um.
 
 The limits give the whole 3% to the macro, measured from its stripes, so the
 macro's figures hold only if the chip's grid brings the supply to every
@@ -344,6 +350,14 @@ timing. Since release 1.3 a second sizing round of the top's ECO stage,
 and since release 1.4 a second pass of that stage, give A+1 +0.264 ns and
 the reset synchronizer's recovery path into tile 5 +0.482 ns, where
 release 1.2 had +0.047 and +0.090 ns (``runs/eco_margin.rst``).
+
+The top's flow has one known weakness that matters for a later change of
+the macro. When a member of a placement region straddles the left edge of
+its box, the detailed placer packs the whole region toward the box's
+corners, and feeder 1 of this release is placed that way. A change of the
+top's netlist can set it off in another region, as a carry-select adder
+tried at A+4 did in the combiner (``runs/top_regions.rst``, section
+Legalization of the regions).
 
 The views have the following limitations, which are not misses of the
 design but which the chip must allow for:

@@ -81,6 +81,12 @@ top, two ECO passes  sign-off PASS  +0.085    0.000     +0.051  0         0    c
 both, 2 passes kit   flat timing    -0.210    -1.757    +0.037                                     ``kit_liberty.rst``
 both, 2 passes fill  flat timing    +0.065    0.000                                                ``fill.rst``
 both, 4179fca clean  sign-off PASS  +0.085    0.000     +0.051  0         0    cells 214,114       ``eco_margin.rst``
+top, carry select    placement      -0.647    -22.721           17,347         317,806 synth       ``top_regions.rst``
+top, select inside   global route   stopped                     29                                 ``top_regions.rst``
+top, select, halo    tree           stopped                                                        ``top_regions.rst``
+top, select, row     global route   -10.575   -431.7    -3.782  0                                  ``top_regions.rst``
+top, members inside  route (flow)   +0.278    0.000     +0.050            0                        ``top_regions.rst``
+top, inside, row     global route   -3.777    -171.9    -3.733  0                                  ``top_regions.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by
@@ -117,6 +123,14 @@ Known weaknesses
   worse (``eco_margin.rst``, section Room around the error unit). A
   second pass of the stage on the first pass's extraction takes A+4 to
   +0.085 ns, and a third gained nothing.
+* When one member of a top region straddles the left edge of its box, the
+  detailed placer drops the region's placement and packs all its members
+  toward the box's corners (``top_regions.rst``, section Legalization of the
+  regions). Feeder 1 of the release is placed that way, and a change of the
+  top's netlist can set it off in another region, as the carry-select adder
+  at A+4 did in the combiner. Keeping the members inside removes the
+  packing, but with the release's clock stages that flow ended at a
+  clk_core spread of 0.809 ns at the slow corner, so it is not in the flow.
 * Synthesis at both levels and the tile's placement time the standard cells
   with the kit's Liberty release (0.1.4), while sign-off, the top's own
   stages and the tile's stages from the tree on read the ORFS platform's

@@ -131,3 +131,18 @@ of feeder 1 were among the 115 failing endpoints of release 1.3 already
 Every failing path is a single-cycle path of ``clk_core``, so the miss
 stands for a period of 7.353 ns (136.0 MHz), derived from the slack and not
 timed.
+
+Carry-select adder at A+4
+-------------------------
+
+A carry-select adder for the error register's sum, in place of the ripple
+carry that A+4's worst path runs through, added 1.09 ns of slack to A+4
+in a synthesis of the error unit alone with ideal clocks and no wires (an
+estimate). In the top's flow it was lost at placement, where the detailed
+placer packed the combiner's region, and with that packing avoided, in the
+tree and global route stages (``top_regions.rst``, sections Carry-select
+adder at A+4 on the flow of release 1.4 and Legalization of the regions).
+It is the fourth change at A+4's logic or placement that the top's flow
+did not carry through, after the prefix adder, the error rows in stage 1
+(``top_clock.rst``) and the padding of the loop's cells
+(``eco_margin.rst``). The miss of this record stands.

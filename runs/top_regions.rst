@@ -586,3 +586,158 @@ corner.
 Neither run was carried further. Release 1.2 keeps the ripple carry at A+4,
 closed by four steps of useful skew. Its miss under the kit's release stays
 an open item of the integration notes.
+
+Carry-select adder at A+4 on the flow of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fourth change aimed at A+4's miss under the kit's Liberty release
+(-0.210 ns flat, ``kit_liberty.rst``) kept the carry-save rows and shortened
+the carry instead. The two trees of the error register became
+``carry_save_reduce`` with six rows, 27 bits wide, and a new unit,
+``carry_select_adder``, whose bits 16 to 26 are formed for both carries into
+bit 16 beside the ripple carry of the bits below. The carry out of bit 15
+picks one. Both carry chains, both sums and that carry are kept nets, as in
+``prefix_adder``. The registers and the schedule were unchanged. The change
+was not kept, so its files are not in the repository.
+
+Checks made on it before layout:
+
+* The error unit alone, synthesized by Yosys (``synth -flatten -booth``,
+  ``abc -D 7143``) on the kit's slow Liberty and timed with ideal clocks and
+  no wires, met A+4 with 1.948 ns of slack as released and 3.038 ns with
+  the select at bit 16. Bits 14 to 19 gave 2.476 to 3.038 ns, so the
+  choice of bit 16 rests on differences of a few hundredths. Its area rose
+  from 70,561 to 71,859 um2. These are estimates without wires.
+* ``make arith`` proved 87 instances in 16 parameter sets, the new unit
+  included (``sum`` equals ``a + b``), and ``make arith-bad`` found the bit
+  planted in its carry chain, which is inverted only when the upper bits of
+  ``a`` are all ones.
+* ``signoff run signoff/merlot_dce.toml --only
+  lock,design,bench,coverage,mutants`` passed: bench 16 of 16, coverage, and
+  mutants with the one known survivor (``u_feeder0.read_pending``).
+* The top synthesized to 8,137 cells (317,806 um2), against 7,919
+  (316,764 um2).
+
+The runs below used 6 threads and the tile of the clean build of 4179fca.
+The first used the released flow. The others used it with the changes of
+the next section, whose cause this run exposed.
+
+==============================  ==================================================
+Run                             Result
+==============================  ==================================================
+released flow                   Placement: WNS -3.056 ns after legalization
+                                (+0.381 ns released), -0.647 ns after setup repair
+                                on ``u_combiner.sum_q[21]`` (A+1), with 389
+                                rebuffer cells left. Global route of the stage:
+                                overflow 17,347 and 3.78 m of wire (1.73 m
+                                released). Stopped.
+members inside                  Placement +0.053 ns, tree converged (latest sink
+                                2.774 ns, 688 balance buffers). Global route
+                                stopped with GRT-0116 (overflow 29, 2.65 m).
+members inside, halo reach      Tree stopped: clock balance did not converge
+                                (latest sink 3.067 ns in round 2, 2.612 ns in
+                                round 0).
+members inside, halo and row    Placement +0.006 ns, tree -0.006 ns (latest sink
+                                2.610 ns, 386 balance buffers). Global route
+                                -10.575 ns, 105 slew violations up to 10.9 ns.
+                                Stopped in detailed routing.
+==============================  ==================================================
+
+So this attempt, like the prefix adder, was lost in placement and not at
+A+4. The ripple carry of release 1.4 stays.
+
+Legalization of the regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run above lost 2.9 ns at A+1 at its first legalization, although
+its global placement was no denser than the release's. Both were examined
+in a session that repeats ``flow/merlot_dce/place.tcl`` up to its first
+``detailed_placement`` from each build's ``4_pdn.odb`` and compares every
+cell's place before and after (scripts in a scratch folder, not kept). Both
+reproduced their stage's slack (+0.381 and -3.056 ns).
+
+==================================  =====================  =====================
+Figure                              release 1.4            carry-select netlist
+==================================  =====================  =====================
+combiner box, 20 um bins over 100%  8 (worst 1.30)         4 (worst 1.14)
+before legalization
+combiner cells moved, mean          8.1 um (304 > 50 um)   62.1 um (3,586 > 50 um)
+feeder 0 cells moved, mean          2.0 um                 61.9 um (453 > 50 um)
+feeder 1 cells moved, mean          51.4 um (379 > 50 um)  1.9 um
+wire length at legalization         +8%                    +39%
+same, regions removed for the test  combiner 6.7 um,       combiner 6.7 um,
+                                    feeders 2.0 / 1.9 um   feeders 2.1 / 1.9 um
+same, members moved inside first    combiner 8.1 um,       combiner 8.0 um,
+                                    feeders 2.0 / 1.8 um   feeders 2.0 / 1.9 um,
+                                    (+6%)                  (+6%)
+==================================  =====================  =====================
+
+A region whose cells moved by about 60 um on average was rebuilt from
+scratch, while the others moved by a few micrometres, and without the
+regions every cell stays near its global place. The detailed placer of this
+OpenROAD (OpenDP) places each region's members one by one, and if one finds
+no site it drops the whole region's placement and packs every member toward
+the nearest corner of the region's box (``placeGroups2`` and
+``brickPlace2`` in ``src/dpl/src/Place.cpp``). Such a member is one that
+straddles the left edge of its box: before the search the placer moves it
+to the nearest point outside the box, and the search, bounded by the box,
+then finds nothing. Each rebuilt group held such a member: ``_11785_``
+(``sg13g2_nor2b_1``) in feeder 1 of release 1.4, ``_09020_``
+(``sg13g2_nor2_1``) in feeder 0 and three ``sg13g2_buf_8`` repair buffers
+in the combiner of the carry-select netlist. Of the groups that were not
+rebuilt, only the release's combiner held one (``wire2624``), which was not
+traced. Feeder 1 of the release was thus placed by the packing, and the
+paths of feeder 1 that miss under the kit's Liberty release (A_MEN,
+``kit_liberty.rst``) lie in it. Whether the packing causes that miss was
+not measured. The prefix adder's A+1 path above, whose cells alternate
+between two x positions in the box, fits the same packing.
+
+Moving every member that crosses or leaves its box to the nearest place
+inside before each legalization (in ``adopt_region_cells`` of
+``flow/merlot_dce/settings.tcl``) removes the packing in both netlists
+(last row of the table). Whole runs of the released RTL with that change,
+and with cells in a macro's halo within one halo of a box adopted into its
+region (below), gave:
+
+==============================  =====================  =====================
+Figure (flow's own reports)     release 1.4            members inside, halo
+==============================  =====================  =====================
+placement WNS                   +0.381 ns              +0.147 ns
+tree: WNS, latest sink          +0.041 ns, 2.651 ns    +0.065 ns, 2.705 ns
+global route WNS                +0.009 ns              -0.034 ns
+detailed route WNS / TNS        -0.594 / -2.113 ns     -0.695 / -7.295 ns
+clk_core spread, route / skew   0.547 / 0.609 ns       0.771 / 0.875 ns
+stage
+clk_core spread, floor stage    0.541 ns               0.807 ns
+ECO stage, final WNS / hold     +0.085 / +0.050 ns     +0.278 / +0.050 ns
+clk_core spread, final, slow /  0.544 / 0.238 ns       0.809 / 0.339 ns
+fast
+==============================  =====================  =====================
+
+Without the halo reach, the first such run (members inside only) stopped in
+the tree stage: its clock balance moved seven delay buffers inserted at
+feeder 1's SRAM clock pin, at (2108.2, 383.0) um, by 211 to 231 um to the
+ends of the channel, and the next round found that pin 3.355 ns late
+(2.600 ns in round 0). The pin lies in the SRAM's halo, off every row, and
+a buffer placed there has its centre 8.19 um below the feeder region. The
+region fills the channel, so a buffer that is not a member has no row
+nearer than the channel's ends. Adopting the cells in a halo within one
+halo of a box (the run of the table) still left those buffers out. With
+it the released RTL's tree converged (latest sink 2.705 ns) and the
+carry-select's did not (3.067 ns). Within one halo and one row, both
+netlists converged with the earliest latest sinks so far (2.624 ns for
+the released RTL, 2.610 ns for the carry-select, 2.651 ns released), but
+global route then ended at -3.777 and -10.575 ns, and both runs were
+stopped. The trunk's net from the spine buffer, routed with its
+non-default rule, now also feeds a balance buffer inside feeder 1's channel
+at (2106.2, 423.4) um. In the released RTL's run its guides spanned
+8.27 mm, which put 7.30 ns of slew on the west trunk buffer's input (7.27 ns
+in the carry-select's run).
+
+With the members kept inside, setup ends at +0.278 ns after the ECO
+stage (+0.085 ns released), but the clock's spread is 0.809 ns at the slow
+corner against the 0.6 ns limit, so that flow was not kept, and neither
+change to ``adopt_region_cells`` is in the repository. Release 1.4
+stays on the packing legalizer. A flow that keeps the members inside needs
+the SRAMs' clock pins fed from inside their channels without bringing the
+trunk's rule into them, and its skew stages tuned again. That is open.

@@ -101,7 +101,21 @@ sign-off's Liberty finds worst there, while with the kit's release the
 path with the opposite edges takes its place at the same slack. Sizing
 kept in place and free sites beside the loop's logic at placement both
 ended worse than the released flow (`runs/eco_margin.rst`, sections Room
-around the error unit and Second pass on the extraction).
+around the error unit and Second pass on the extraction). A carry-select
+adder for the error register's sum, which added 1.09 ns to A+4 in a
+synthesis of the error unit alone (an estimate), was lost in the top's
+placement and was not kept (`runs/top_regions.rst`, section Carry-select
+adder at A+4 on the flow of release 1.4).
+
+Open in the top's flow: when one member of a placement region straddles
+the left edge of its box, the detailed placer packs the whole region
+toward the box's corners. Feeder 1 of this release is placed that way, and
+a change of the top's netlist can set it off elsewhere, as the carry-select
+adder did in the combiner. Keeping the members inside removes the packing
+and gave +0.278 ns of setup in the flow's own timing, but with the
+release's clock stages it ended at a clk_core spread of 0.809 ns against
+0.6 ns, so the release keeps the packing (`runs/top_regions.rst`, section
+Legalization of the regions).
 
 Left to the chip: the layout carries no metal fill, so the kit's density
 rules, run by `signoff/tap_tile.density.toml` and
