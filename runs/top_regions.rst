@@ -737,7 +737,17 @@ in the carry-select's run).
 With the members kept inside, setup ends at +0.278 ns after the ECO
 stage (+0.085 ns released), but the clock's spread is 0.809 ns at the slow
 corner against the 0.6 ns limit, so that flow was not kept, and neither
-change to ``adopt_region_cells`` is in the repository. Release 1.4
+change to ``adopt_region_cells`` is in the repository. The spread comes
+from buffers of the tree stage. In that run's routed database (run again to read it,
+with the same result), the latest register of the top is
+``u_feeder1.fetch_zero`` at 2.945 ns, 0.25 ns after the next one, and in
+release 1.4 it is among the earliest (2.471 ns). Its clock passes nine
+balance buffers of the tree stage that stand about 180 um north of it, at
+y = 612 to 616 um in the gap between the SRAM pairs, and none of them is a
+member of the feeder 1 region. Why the tree stage's legalization left them
+there was not traced. The skew stage then aligns the clock gates to that
+register (its latest top arrival is 3.092 ns, against 2.868 ns released),
+and the floor stage cannot lift the rest that far. Release 1.4
 stays on the packing legalizer. A flow that keeps the members inside needs
 the SRAMs' clock pins fed from inside their channels without bringing the
 trunk's rule into them, and its skew stages tuned again. That is open.
