@@ -744,10 +744,16 @@ with the same result), the latest register of the top is
 release 1.4 it is among the earliest (2.471 ns). Its clock passes nine
 balance buffers of the tree stage that stand about 180 um north of it, at
 y = 612 to 616 um in the gap between the SRAM pairs, and none of them is a
-member of the feeder 1 region. Why the tree stage's legalization left them
-there was not traced. The skew stage then aligns the clock gates to that
+member of the feeder 1 region. Their leaf net drives three registers of
+feeder 1's channel and ``u_input1.valid`` in that gap, so the tree stage
+inserted them at the loads' centre, y = 483 um, between the channel's top
+edge (472.5 um) and the SRAM above it. That point is off every row and
+about 12 um beyond the box, out of the region's reach, and the placer moved them
+to the nearest rows outside the channel. The skew stage then aligns the clock gates to that
 register (its latest top arrival is 3.092 ns, against 2.868 ns released),
 and the floor stage cannot lift the rest that far. Release 1.4
 stays on the packing legalizer. A flow that keeps the members inside needs
-the SRAMs' clock pins fed from inside their channels without bringing the
-trunk's rule into them, and its skew stages tuned again. That is open.
+every cell that is off the rows counted at its nearest row, so that
+buffers at the channels' SRAM sides join the channel, while the trunk's
+wide wire still reaches its tap in feeder 1's channel, and its skew stages
+tuned again. That is open.
