@@ -312,6 +312,30 @@ set host_height [grid_up [expr {$host_area / $region_utilization / $host_width}]
 set host_y [grid_down [expr {$bus_y * $dbu - $host_height / 2}] $row_height]
 odb::dbBox_create [$block findRegion host] $margin_x $host_y [expr {$margin_x + $host_width}] [expr {$host_y + $host_height}]
 
+# A region box that reaches over a macro's halo gets a placement blockage
+# there. The global placer spreads a region's members over its whole box and
+# counts a macro inside it as free room, and the detailed placer then moves
+# the members that it put there into the nearest rows: the combiner's box
+# reaches over the lower corners of tiles 0 and 3, and the strips below them
+# were packed to 85-110% where the rest of the box was about half full
+# (runs/top_clock.rst, section Combiner box over the tiles' corners).
+set region_blockages {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    foreach inst [concat $tiles $srams] {
+      set macro [$inst getBBox]
+      set x1 [expr {max([$box xMin], [$macro xMin] - round($halo_x))}]
+      set y1 [expr {max([$box yMin], [$macro yMin] - round($halo_y))}]
+      set x2 [expr {min([$box xMax], [$macro xMax] + round($halo_x))}]
+      set y2 [expr {min([$box yMax], [$macro yMax] + round($halo_y))}]
+      if {$x1 < $x2 && $y1 < $y2} {
+        odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+        lappend region_blockages [list [$region getName] [$inst getName] $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+
 # record of the derivation
 set micron [expr {double($dbu)}]
 set report [open $report_dir/floorplan.rpt w]
@@ -339,6 +363,11 @@ foreach {name utilization} $feeder_fill {
   puts $report "[format %-26s "$name utilization"] [format %.3f $utilization]"
 }
 puts $report "host region um             [expr {$host_width / $micron}] x [expr {$host_height / $micron}]"
+foreach blockage $region_blockages {
+  lassign $blockage region inst x1 y1 x2 y2
+  puts $report [format "%-26s %s over %s, %.2f %.2f %.2f %.2f" "blockage um" $region $inst \
+    [expr {$x1 / $micron}] [expr {$y1 / $micron}] [expr {$x2 / $micron}] [expr {$y2 / $micron}]]
+}
 foreach inst [concat $tiles $srams] {
   set box [$inst getBBox]
   puts $report [format "%-40s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \

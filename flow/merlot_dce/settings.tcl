@@ -107,10 +107,11 @@ set routing_layers Metal2-TopMetal1
 set clock_routing_layers Metal2-Metal5
 # With 0.5 on Metal3 and 0.15 above, a few global-route cells along the
 # SRAMs' pin edge overflowed, and the detailed router refuses congested guides.
-# With 0.4 on Metal3 the strip at the combiner's west edge overflowed in the
-# first pass, and the rip-up took a partial sum of tile 1 around it (0.84 pF,
-# -3.0 ns at global route).
-set routing_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.15}
+# With 0.3 on Metal3 the extracted wires of the worst path read about twice
+# global routing's estimate, and one pass of the ECO stage's reroutes ran
+# 83 minutes (runs/top_clock.rst, section Skew over every sink against stage
+# A+1).
+set routing_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.15}
 
 # clock trees
 # The kit's fanout limit of 8 binds the clock nets too, so clusters and the
