@@ -11,11 +11,11 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 read_corner_spef $build_dir/6_2_skew.spef
 
 # skew floor
-# The useful skew of the capture and error gates makes their registers the
-# latest of the clock, 0.635 ns after the core reset synchronizer on the
-# build of e5a00cb. The early leaves get balance buffers ahead of their own
-# input, so that their registers keep the leaf's clock slew. An SRAM clock
-# pin counts as a register, and the buffer that drives it as its leaf.
+# The useful skew of the capture gate makes its registers among the latest
+# of the clock. Leaves whose registers come more than the spread limit
+# before the latest sink get balance buffers ahead of their own input, so
+# that their registers keep the leaf's clock slew. An SRAM clock pin counts
+# as a register, and the buffer that drives it as its leaf.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set tile_delay [lindex [tile_insertion $tile_views/${tile_master}_slow.lib] 1]

@@ -141,13 +141,14 @@ set line_neighbours {u_tile0 u_tile1 u_tile1 u_tile2 u_tile3 u_tile4 u_tile4 u_t
 # partial-sum registers that end loop stage A+1, the tiles' outputs into the
 # combiner's adder: the build of 7b1b1d7 met that stage at sign-off with this
 # gate about 0.2 ns after the tiles' middle (+0.253 ns; -0.016 ns without).
-# The error gate clocks error_i/q, which end stage A+4, the longest adder of
-# the error unit, and launch into the tiles with about 2 ns to spare. With
-# two steps each the routed top missed setup by 0.285 ns at A+4 and by
-# 0.024 ns at A+1. Three and four steps meet setup, and make these
-# registers the latest of the clock, 0.64 ns after the core reset
-# synchronizer, over the 0.6 ns spread limit.
-set skew_useful_steps {u_combiner.u_gate_capture.u_cell 3 u_error.u_gate_error.u_cell 4}
+# The error gate, which ends stage A+4, had four steps until the build of
+# 075fdf5, where A+4 kept 1.88 ns of slack with them at the floor stage
+# while its registers were the latest of the clock and put the spread over
+# every sink at 0.72 ns in the flow's estimate. With the capture gate at two
+# steps and the error gate at none, the same build's floor stage estimated
+# 0.52 ns, and the ECO stage's first pass ended setup at +0.506 ns
+# (runs/top_clock.rst, section Combiner box over the tiles' corners).
+set skew_useful_steps {u_combiner.u_gate_capture.u_cell 2}
 # The skew step is the extracted delay of one balance buffer with its short
 # net at the slow corner, about two thirds of the estimate that the tree's
 # stage works with. The floor stage lifts every leaf whose earliest register
