@@ -156,9 +156,13 @@ set skew_useful_steps {u_combiner.u_gate_capture.u_cell 2}
 # register, if the paths its registers launch keep the launch margin. The
 # top reads the tiles' reset inputs through their Liberty view 0.28 ns above
 # flat timing (0.473 against 0.196 ns from the reset synchronizer into tile 5
-# on the build of e5a00cb), hence that margin.
+# on the build of e5a00cb), hence that margin. The floor margin covers the
+# tiles' own trees, which the stage reads by their view's insertion range:
+# on the build of df87d6f tile 2's latest register arrived 0.117 ns after
+# its pin's arrival plus the view's longest insertion in flat timing, so the
+# flat spread came to 0.597 ns where the stage had estimated 0.524 ns.
 set skew_step 0.10
-set skew_floor_margin 0.03
+set skew_floor_margin 0.10
 set skew_floor_launch_margin 0.25
 
 # repair on the routed database
