@@ -92,9 +92,9 @@ from the feeder's registers at the pins (see below).
 Item                   Height (um)  Notes
 =====================  ===========  ==========================================
 SRAM                   118.78       416.64 wide, column aligned with the tile top
-feeder channel         60.48        45.36 of rows, feeder registers at the pins
-gap between pairs      28.64        routing between the branches
-below the column       325.08       combiner region
+feeder channel         98.28        83.16 of rows, feeder registers at the pins
+gap between pairs      28.56        routing between the branches
+below the column       249.48       combiner region
 =====================  ===========  ==========================================
 
 Placement regions
@@ -110,9 +110,9 @@ because the feeder channel is sized from it.
 ==========  ==================================  ==================  ========
 Region      Members                             Size (um)           Sized at
 ==========  ==================================  ==================  ========
-combiner    ``u_combiner``, ``u_error``,        524.16 x 325.08     45%
+combiner    ``u_combiner``, ``u_error``,        704.64 x 249.48     45%
             ``u_sequencer``, ``u_access``
-feeder0/1   feeder registers at the SRAM pins   426.24 x 45.36      35%
+feeder0/1   feeder registers at the SRAM pins   426.24 x 79.38      35%
 host        ``u_ahb``                           169.92 x 241.92     45%
 ==========  ==================================  ==================  ========
 
@@ -142,7 +142,7 @@ hold repair to about 52%. The queue registers and their clock gate, with
 their fan-in, are held in the channel too, since placed freely part of the
 second feeder's queue went into the spine, more than 500 um from its SRAMs.
 They make each channel's rows 83 um tall instead of 45 um, which leaves
-249 um of rows below the column and widens the combiner's region to 680 um.
+249 um of rows below the column and widens the combiner's region to 705 um.
 The push stage and the overrun flag are left free. Without a
 feeder region the placer put each write counter (``write_count``, ten
 registers and their compare) in the west strip, 1.7 to 2.1 mm from its
@@ -154,10 +154,18 @@ repair buffers. When they were part of the feeder regions, the tree's
 buffers joined the feeders there and filled the gaps to 99%, and global
 routing after the tree did not converge (``runs/top_regions.rst``).
 
-A region must be a rectangle that holds no macro. The global placer
-spreads a region's cells over its bounding box, and treats a macro inside
-it as free room. The detailed placer then moves the cells that it put there
-into the nearest rows of the region, which packs them solid at that end.
+A region is a rectangle. The global placer spreads a region's cells over
+its box and treats a macro inside it as free room, and the detailed placer
+then moves the cells that it put there into the nearest rows of the region,
+which packs them solid at that end. The combiner's box reaches over the
+lower corners of tiles 0 and 3, since the rows below the column reach
+72 um above the tiles' lower edge. The floorplan therefore puts a placement blockage wherever
+a region's box meets a macro and its halo (listed in
+``reports/floorplan.rpt``), which the global placer counts as full. Without
+them the strips below the two corners were packed to 85 to 110% while the
+rest of the box was about half full, and global routing overflowed at the
+combiner's west edge (``runs/top_clock.rst``, section Combiner box over the
+tiles' corners).
 
 Port, tie and repair cells that global placement leaves inside a region's
 outline are added to it before every detailed placement, since the detailed
@@ -174,13 +182,13 @@ leakage and command strobes to the tiles, the tap access bus, and the
 handshake between the west strip and the core. The widest cross-section is
 the channel between tiles 1 and 0. Metal1 to Metal5 carry tracks on the cell
 grid, 0.48 um apart across and 0.42 um along the rows, as in the tile.
-Global routing uses adjustments of 0.65 on Metal2, 0.3 on Metal3 and 0.1 on
+Global routing uses adjustments of 0.65 on Metal2, 0.4 on Metal3 and 0.1 on
 Metal4 and Metal5. With 0.5 on Metal3 and 0.15 above, a few cells along the
-SRAMs' pin edge overflowed. With 0.4 on Metal3 the first pass overflowed the
-strip at the combiner's west edge, and the rip-up took a clock or partial-sum
-wire far around it (``runs/top_clock.rst``, section West trunk over the north
-band). The routed run of ``runs/top_route.rst`` shows no
-overflow on any layer after repair.
+SRAMs' pin edge overflowed. With 0.3 on Metal3 the extracted wires of the
+worst path read about twice global routing's estimate, and the ECO stage's
+reroutes took over an hour a pass (``runs/top_clock.rst``, section Skew over
+every sink against stage A+1). The routed run of ``runs/top_route.rst`` shows
+no overflow on any layer after repair.
 
 ==========================  =====  ======  ======
 Channel (cut x in um)       Nets   Metal3  Metal5

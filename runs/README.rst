@@ -107,6 +107,10 @@ top, feed, Metal3    global route   -0.083    -0.165    -0.158  0               
 top, 2be1586 route   route (flow)   -0.858    -20.007   -0.068  0         0                        ``top_clock.rst``
 top, 2be1586 ECO     ECO (flow)     -0.530                                                         ``top_clock.rst``
 top, critical nets   route (flow)   -2.211    -56.765   -0.008  0         0                        ``top_clock.rst``
+top, box blockage    global route   +0.355    0.000     -0.160  0                                  ``top_clock.rst``
+top, blockage, M3    global route   +0.298    0.000     -0.087  0                                  ``top_clock.rst``
+top, 075fdf5         sign-off FAIL  +0.517    0.000     +0.052  0         0    cells 217,576       ``top_clock.rst``
+top, df87d6f         sign-off FAIL  +0.506    0.000     +0.058  0         0    cells 216,266       ``top_clock.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
 The picture ``merlot_dce_place.png`` is the final top placement, drawn by

@@ -1,18 +1,18 @@
 name,figure,value
 merlot_dce,bench_cycles_per_output,28
-merlot_dce,cell_area_um2,214584
+merlot_dce,cell_area_um2,216266
 merlot_dce,core_area_um2,4.0284e+06
 merlot_dce,die_area_um2,4.105e+06
-merlot_dce,excepted_endpoints,1516
+merlot_dce,excepted_endpoints,1520
 merlot_dce,exceptions,16
-merlot_dce,hold_slack_ns,0.052357
+merlot_dce,hold_slack_ns,0.057906
 merlot_dce,max_delays_ns,27.1428
 merlot_dce,period_ns,7.1428
-merlot_dce,power_mw,76.977
-merlot_dce,setup_slack_ns,0.055164
-merlot_dce,synth_cells,7909
-merlot_dce,timed_endpoints,7005
-merlot_dce,wire_length_um,1.79857e+06
+merlot_dce,power_mw,77.0271
+merlot_dce,setup_slack_ns,0.505757
+merlot_dce,synth_cells,7990
+merlot_dce,timed_endpoints,7217
+merlot_dce,wire_length_um,1.72028e+06
 tap_tile,bench_cycles_per_output,28
 tap_tile,cell_area_um2,294187
 tap_tile,core_area_um2,407892
