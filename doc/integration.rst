@@ -7,21 +7,21 @@ connect, time and test it, and how software brings the block up. Ports and
 registers are defined in the interface manual, the function and the frame
 schedule in the specification.
 
-This page describes release 1.5. The sign-off command passes at both levels
-on one build from an empty build folder, begun at commit 7ac7488 and run
-from the top's ECO stage on at commit 0c9c674, which differs only in that
-stage's script (``README.md``, section Targets and results of release
-1.5), with SIGNOFF
-PASS for the tile (``build/signoff/tap_tile``, 29 checks) and for the top
-(``build/signoff/merlot_dce``, 31 checks). They judged the routed top
-``build/merlot_dce/6_final.odb`` (SHA-256 ``eed3f369...``) and the tile
-database (``5015c53a...``), whose DEF, netlist and views are those of
-releases 1.2 to 1.4. The targets that the project's own checks judge are met as
-well, the skew counted over registers only (see `Open items`_). Every figure on this page comes from that
-database, from those runs and the own checks that ``make signoff`` ran on
-them, or from the views that ``make handoff-views`` wrote from the same
-database, unless it names another build. They will change when the macro
-is built again and are to be refreshed by the same commands.
+This page describes release 1.6. The sign-off command passes at both levels
+on one build from an empty build folder, begun at commit 2213693 and moved
+to commit 9a779bd while the tile was being routed, which differs only in
+run records, documents and the sign-off record (``README.md``, section
+Targets and results), with SIGNOFF PASS for the tile
+(``build/signoff/tap_tile``, 29 checks) and for the top
+(``build/signoff/merlot_dce``, 31 checks). They
+judged the routed top ``build/merlot_dce/6_final.odb`` (SHA-256
+``38999388...``) and the tile database, whose DEF and netlist are those of
+releases 1.2 to 1.5. The targets that the project's own checks judge are
+met as well. Every figure on this page comes from that database, from
+those runs and the own checks that ``make signoff`` ran on them, or from
+the views that ``make handoff-views`` wrote from the same database, unless
+it names another build. They will change when the macro is built again and
+are to be refreshed by the same commands.
 
 Hand-off views
 --------------
@@ -57,8 +57,8 @@ corner (maximum RC) and by 0.88 for the fast corner (minimum RC), the spread
 of the kit's minimum and maximum rule sets derived from Magic, which neither
 extraction reads. Resistance stays nominal at both corners, so the spread of
 wire resistance is not in the files. The totals,
-365.639 pF slow and 287.288 pF fast over 12,998 nets (``check.rpt`` of the
-views of release 1.5), equal those of the sign-off run.
+349.565 pF slow and 274.658 pF fast over 13,096 nets (``check.rpt`` of the
+views of release 1.6).
 
 Each Liberty view is written in an OpenROAD session that holds only its own
 corner, with that corner's SPEF, the functional constraints without their
@@ -118,25 +118,27 @@ kit's density rules were run by
 c13cc07, whose tile is that of the release, and by the same run of
 ``signoff/merlot_dce.density.toml`` on the top of the release (the sign-off
 configurations with ``density = true``), each into its own folder under
-``build/signoff``. No layer is over a maximum at
-either level. Every metal is under its global minimum, and at the top
-Activ is too (33.64% against 35%), and Metal1 to Metal5 are under the 25%
-minimum of the 800 x 800 um windows (Metal1 in one window, Metal2 to Metal5
-in 20 each). The top's figures take in
-the tiles' layout, but the SRAMs by their pin shapes only, as the density
-run reads them.
+``build/signoff``; the top's figures below are those of release 1.6. No
+layer is over a maximum at either level. Every metal is under its global
+minimum, and at the top Activ is too (33.64% against 35%), and Metal1 to
+Metal5 are under the 25% minimum of the 800 x 800 um windows (Metal1 in
+one window, Metal2 to Metal5 in 20 each). The top's figures take in the
+tiles' layout, but the SRAMs by their pin shapes only, as the density run
+reads them. The deck prints a figure only for a layer under its minimum,
+so GatPoly, which passes at the top, has none there in release 1.6 (21.59%
+in release 1.5).
 
 =========  ============  ============  ======
 Layer      Limits        ``tap_tile``  top
 =========  ============  ============  ======
 Activ      35% to 55%    37.27%        33.64%
-GatPoly    at least 15%  19.45%        21.59%
-Metal1     35% to 60%    31.51%        26.34%
-Metal2     35% to 60%    12.58%        11.01%
-Metal3     35% to 60%    16.67%        15.54%
-Metal4     35% to 60%    20.42%        16.67%
-Metal5     35% to 60%    9.20%         9.94%
-TopMetal1  25% to 70%    0.00%         6.28%
+GatPoly    at least 15%  19.45%        passes
+Metal1     35% to 60%    31.51%        26.35%
+Metal2     35% to 60%    12.58%        10.93%
+Metal3     35% to 60%    16.67%        15.53%
+Metal4     35% to 60%    20.42%        16.52%
+Metal5     35% to 60%    9.20%         9.85%
+TopMetal1  25% to 70%    0.00%         6.18%
 TopMetal2  25% to 70%    0.00%         0.00%
 =========  ============  ============  ======
 
@@ -147,10 +149,10 @@ platform's rules, 2 x 5 um shapes kept 1.0 um from other metal) on both
 routed levels, extracts it as grounded metal, which couples more than the
 floating fill of a real chip, and times the macro flat at the slow corner.
 On the build of the release the fill raises the wire capacitance by 3.1%
-in the tile and 4.2% at the top and takes flat setup from +0.055 ns to
-+0.043 ns, on loop stage A+4. In release 1.2 it gave -0.068 ns, on the
-reset synchronizer's recovery path into tile 5 and on loop stage A+1,
-which the ECO stage's second sizing round now gives more margin
+in the tile and 4.2% at the top and takes flat setup from +0.185 ns to
++0.103 ns, on the tile's own path into ``u_mac.operand_coef_q``, and loop
+stage A+1 from +0.503 to +0.461 ns. In release 1.2 it gave -0.068 ns, on
+the reset synchronizer's recovery path into tile 5 and on loop stage A+1
 (``runs/fill.rst``). The same fill adds only
 1.1%, 1.7% and 4.3% of the tile's area on Metal2 to Metal4, since the
 routing leaves few gaps that wide, so inside each tile these layers stay
@@ -162,14 +164,12 @@ Antennas
 ~~~~~~~~
 
 Every signal input that the macro reads carries its gate area in the
-abstract, and every output its diffusion area. Three inputs, one of
-``hsize`` and two of ``hwdata``, also carry the diffusion of a diode that
-the macro's antenna repair put on their nets (2.02 um2). The others have
-no diode inside the macro, so the chip must protect the wires that it
-joins to them. Inside the macro,
+abstract, and every output its diffusion area. In release 1.6 no input
+carries a diode of the macro's antenna repair, so the chip must protect
+the wires that it joins to the inputs. Inside the macro,
 ``check_antennas`` of the sign-off run finds no violation at either level,
 and the kit's KLayout antenna deck finds no marker in the GDS with the tiles
-and SRAMs merged (``make antenna-deck`` on the build of release 1.5). A
+and SRAMs merged (``make antenna-deck`` on the build of release 1.6). A
 stricter copy of that deck, which does not count a driver that only a
 higher metal joins, finds no marker either (``runs/README.rst``, section
 Known weaknesses).
@@ -205,15 +205,15 @@ The insertion delays in the table above are those the chip sees at the
 macro's clock pins, without derating (`Open items`_ gives how the tiles'
 own trees are counted). The specification's 0.6 ns holds for every
 ``clk_core`` sink, the four SRAM clock pins included. The skew check of the
-build of release 1.5 (``make timing-skew``) put the flat skew of the
-registers at 0.558 ns at the slow corner, 0.349 ns typical and 0.233 ns
-fast, and did not count the SRAM pins. The layout of the current RTL is
-estimated at 0.703 ns over every sink after the top's floor stage (commit
-2be1586, flow report, slow corner), which misses the limit (`Open items`_).
-Neighbours on the delay line (a feeder and its first
-tile, or two adjacent tiles) differ by at most 0.188 ns at the slow corner
-(tile 1 to tile 2, launch later), inside the 0.3 ns that the tiles' budgets
-allow.
+build of release 1.6 (``make timing-skew``) puts the flat skew over every
+sink at 0.541 ns at the slow corner, 0.399 ns typical and 0.307 ns fast,
+from the sequencer's ``cmd_update`` register (2.520 ns) to a register of
+tile 2 (3.061 ns) at the slow corner. The tiles' registers reach up to
+0.22 ns past the largest clock-tree-path arc of the Liberty views, which
+count a tile by its view's insertion range (`Open items`_). Neighbours on
+the delay line (a feeder and its first tile, or two adjacent tiles) differ
+by at most 0.182 ns at the slow corner (tile 0 to tile 1, capture later),
+inside the 0.3 ns that the tiles' budgets allow.
 
 Port timing
 -----------
@@ -233,9 +233,10 @@ The budgets count from the mean arrival of the clock at the macro's
 registers, so a chip that launches from or captures at a register outside
 the macro must add its own clock's offset from that arrival. The Liberty
 views hold the resulting setup, hold and clock-to-output arcs. In the
-sign-off run of release 1.5 that mean is 2.653 ns for ``clk_core`` and
+sign-off run of release 1.6 that mean is 2.560 ns for ``clk_core`` and
 0.954 ns for ``hclk`` at the slow corner, and no register on a port path
-lies more than 0.092 ns (``clk_core``, limit 0.5 ns) or 0.064 ns
+lies more than 0.315 ns (``clk_core``, the combiner's ``sum_q`` registers
+on the capture gate, which feed ``scan_out[6]``; limit 0.5 ns) or 0.075 ns
 (``hclk``, limit 0.6 ns) from it.
 
 Scan
@@ -243,14 +244,14 @@ Scan
 
 Every flip-flop is a mux-D scan flip-flop in one of eight chains, each of a
 single clock domain, stitched by location after placement. The chains of
-the build of release 1.5 (``reports/chains.rpt``) hold 11,572 flip-flops:
+the build of release 1.6 (``reports/chains.rpt``) hold 11,625 flip-flops:
 
 =====  ============  ============  ========  ===================================
 Chain  ``scan_in``   ``scan_out``  Clock     Flip-flops
 =====  ============  ============  ========  ===================================
 0-5    ``[0]-[5]``   ``[0]-[5]``   clk_core  1,741 each (the 1,740 of tile N,
                                              then 1 top register)
-6      ``[6]``       ``[6]``       clk_core  887 top registers
+6      ``[6]``       ``[6]``       clk_core  940 top registers
 7      ``[7]``       ``[7]``       hclk      239 top registers
 =====  ============  ============  ========  ===================================
 
@@ -262,19 +263,19 @@ directly in every mode, so both resets must be held high by the tester while
 shifting. Shift is clocked on the rising edge of each chain's own clock, and
 no chain crosses a clock domain.
 
-The chains hold 41 lockup latches (``sg13g2_dllrq_1``): 6 where chains 0 to
-5 leave their tile for the top register, 24 between registers whose clocks
-come from different clock gates or from a gate and the port, and 11 on hops
+The chains hold 40 lockup latches (``sg13g2_dllrq_1``): 6 where chains 0 to
+5 leave their tile for the top register, 25 between registers whose clocks
+come from different clock gates or from a gate and the port, and 9 on hops
 longer than 200 um. Each latch is transparent while the launching register's
 clock is low, so the capturing flip-flop keeps half a shift period of hold
 against the skew between the branches. A latch adds no shift cycle, and the
 longest chain takes 1,741 shift cycles, 69.6 us at 25 MHz.
 
 ``make merlot_dce-scan-shift`` shifts a pattern through every chain of the
-final netlists, and on the build of release 1.5 all eight chains passed.
+final netlists, and on the build of release 1.6 all eight chains passed.
 The simulation is zero-delay, so shift timing rests on static timing, where
-the sign-off run gives the ``shift`` mode +0.694 ns of setup at the slow
-corner and +0.052 ns of hold at the fast corner.
+the sign-off run gives the ``shift`` mode +1.946 ns of setup at the slow
+corner and +0.058 ns of hold at the fast corner.
 
 Power
 -----
@@ -285,8 +286,8 @@ full height of the macro. The chip connects them from TopMetal2 with
 TopVia2 arrays wherever its straps cross them. The SRAM array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the macro.
 
-The workload draws 77.0 mW at the typical corner in the sign-off run of
-release 1.5, of which the six tiles take 72.4 mW, each counted with the
+The workload draws 77.1 mW at the typical corner in the sign-off run of
+release 1.6, of which the six tiles take 72.4 mW, each counted with the
 12.07 mW of the tile's own run. That is about 64 mA on each rail at 1.2 V,
 or 1.2 mA for each stripe when all are fed. The Liberty views hold no power
 data. ``runs/power.rst`` splits the same figure by level and group.
@@ -305,27 +306,27 @@ tile sees at most the sum of both figures.
 Level  Limit       VDD                         VSS                        Run
 =====  ==========  ==========================  =========================  =========
 tile   1.0%        0.058% (0.70 mV)            0.066% (0.79 mV)           tap_tile
-top    2.0%        0.109% (1.31 mV)            0.081% (0.97 mV)           merlot_dce
-sum    3.0%        0.168% (2.01 mV)            0.147% (1.76 mV)
+top    2.0%        0.097% (1.17 mV)            0.070% (0.84 mV)           merlot_dce
+sum    3.0%        0.156% (1.87 mV)            0.136% (1.64 mV)
 =====  ==========  ==========================  =========================  =========
 
 The figures are the static analysis at 1.2 V with the workload's power of
-the sign-off runs of release 1.5 (``build/signoff/tap_tile`` and
+the sign-off runs of release 1.6 (``build/signoff/tap_tile`` and
 ``build/signoff/merlot_dce``). The worst points of the two levels do
 not lie at the same place, so the sum is an upper bound. In the top, read
 from the sign-off's voltage files (``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv``), the worst ``VDD`` point lies in the top row at
-the north edge, at (2141, 1001) um among the input buffers of branch 1's
-sample pins, midway between the TopMetal1 stripes at x = 2100 and 2176 um,
-and the worst ``VSS`` point among the error unit's clock buffers near
-(2354, 196) um.
+the north edge, at (2143, 1001) um among the input and hold buffers of
+branch 1's sample pins, midway between the TopMetal1 stripes at x = 2100
+and 2176 um, and the worst ``VSS`` point at the clock trunk's spine buffer
+near (2123, 174) um.
 
 The limits give the whole 3% to the macro, measured from its stripes, so the
 macro's figures hold only if the chip's grid brings the supply to every
 stripe as the analysis assumed: each of the 53 ``VDD`` and 54 ``VSS``
 stripes fed along its length, not at its ends alone. A chip that holds its
 own cells to the same 3% from its pads can spend on its grid what the macro
-leaves, 2.83% of ``VDD`` and 2.85% of ``VSS`` (34 mV) with the present
+leaves, 2.84% of ``VDD`` and 2.86% of ``VSS`` (34 mV) with the present
 figures, and must then keep every point of the macro's stripes within that
 drop. The allowance shrinks if a later build of the macro comes closer to
 its limits.
@@ -335,40 +336,36 @@ Timing views and the loop
 
 The specification's targets are checked by the sign-off command at the
 slow, typical and fast corners with 5% derate on the routed, extracted
-layout. In the sign-off run of release 1.5 the top, with the tiles timed
-by their Liberty views, meets setup by 0.055 ns at the slow corner, on the
-error register of stage A+4 (``u_error.error_i``), and hold by 0.052 ns at
-the fast corner. Timed flat with the six tiles' own netlists and parasitics
-(``make timing-flat``, ``build/checks/flat_timing.rpt``), the macro meets
-setup by 0.055 ns on the same path and hold by 0.052 ns. The loop's worst
+layout. In the sign-off run of release 1.6 the top, with the tiles timed
+by their Liberty views, meets setup by 0.506 ns at the slow corner, from
+feeder 1's write address into the enable of its first SRAM (``A_MEN``),
+and hold by 0.058 ns at the fast corner. Timed flat with the six tiles' own
+netlists and parasitics (``make timing-flat``,
+``build/checks/flat_timing.rpt``), the macro meets setup by 0.185 ns,
+inside each tile (``u_mac.operand_coef_q``, the tile's own path), and hold
+by 0.058 ns, and the adaptation loop's worst stage is A+1, the tiles'
+partial sums into the combiner, at +0.503 ns. The loop's worst
 slack as recorded, stage by stage at both corners, is in
 ``loop_slack.rst``.
 
 Open items
 ----------
 
-The views of release 1.5 are the last signed-off ones, and their RTL
-loads the registers from the core's applied configuration during a core
-reset, which can give a mix of old and reset bits when ``rst_core_n``
-falls in the two ``hclk`` cycles before the copy after ``hresetn`` lands.
-The current RTL mends that, and its layout (commit 2be1586) misses setup at
-loop stage A+1 (-0.530 ns in the estimate of the ECO stage's sizing) and
-the 0.6 ns skew over every ``clk_core`` sink (0.703 ns estimated). Both
-stand in the project's pending list. The tiles' partial sums need the
-combiner's capture clock 2.29 ns after the tile pin on that placement, and
-the skew limit allows 1.70 ns (``runs/top_clock.rst``, section Skew over
-every sink against stage A+1).
+No target of the specification is open in release 1.6. Its RTL reads the
+configuration copy after ``hresetn`` from a register that no core reset
+clears, where the RTL of release 1.5 could load a mix of old and reset bits
+when ``rst_core_n`` fell in the two ``hclk`` cycles before the copy landed.
 
-In release 1.5 the flat ``clk_core`` skew over registers, open in release
-1.0 at 0.635 ns, is met since the top's flow delays the earliest leaves of
-its tree after routing (``runs/top_clock.rst``, section Skew floor). The useful skew that meets
-setup at A+1 and A+4 still makes the error unit's registers the latest of
-the clock (``u_error.error_q[5]`` at 3.214 ns, slow), so the spread keeps
-0.042 ns of margin at the slow corner, and A+4 keeps +0.055 ns in flat
-timing. Since release 1.3 a second sizing round of the top's ECO stage,
-and since release 1.4 a second pass of that stage, give A+1 +0.310 ns and
-the reset synchronizer's recovery path into tile 5 +0.594 ns in release
-1.5, where release 1.2 had +0.047 and +0.090 ns (``runs/eco_margin.rst``).
+The flat ``clk_core`` skew over every sink, the four SRAM clock pins
+included, is 0.541 ns at the slow corner. The combiner's capture gate,
+which ends loop stage A+1, runs two balance steps late, and the floor
+stage of the top's flow delays the earliest leaves of its tree after
+routing (``runs/top_clock.rst``, sections Skew floor and Combiner box over
+the tiles' corners). The stage reads each tile by its view's insertion
+range, which fell 0.117 ns short of the flat arrival of tile 2's latest
+register on the build of df87d6f, and its margin of 0.10 ns covers that.
+A+1 keeps +0.503 ns in flat timing, and the reset synchronizer's
+recovery path into the tiles +0.789 ns.
 
 When a member of a placement region straddles the left edge of its box,
 the detailed placer packs the whole region toward the box's corners.
@@ -399,31 +396,31 @@ design but which the chip must allow for:
   clock pin of ``u_tile3``), below the 1.072 ns minimum.
   ``scripts/handoff/views.tcl`` therefore writes every arc again as the
   full latency that ``report_clock_latency -include_internal_latency``
-  gives for the same sink (1.366 ns for that arc in this release, against a
-  minimum of 1.078 ns), and the view check fails on a maximum below its
-  minimum. With 5% derate this maximum reads 1.434 ns, while the flat
-  analysis of the release, which also drives the clock port, puts the fast
-  ``clk_core`` register clock pins between 1.170 and 1.456 ns (late
-  arrival).
+  gives for the same sink (1.283 ns for that arc in this release, where
+  the tool wrote 0.653 ns, against a minimum of 1.001 ns), and the view
+  check fails on a maximum below its minimum. With 5% derate this maximum
+  reads 1.347 ns, while the flat analysis of the release, which also
+  drives the clock port, puts the fast ``clk_core`` register clock pins
+  between 1.062 and 1.369 ns (late arrival).
 * The standard cells are timed, in the views as in sign-off, with the ORFS
   platform's copy of the kit's Liberty (revision 0.1.3). The kit's own
   release (0.1.4) gives each input pin a capacitance range whose upper end
   lies about 10% above 0.1.3's value. Timed flat with it, the macro misses
-  setup at the slow corner by 0.198 ns on 104 endpoints (loop stage A+4 at
-  the top, and two paths inside each tile by 0.040 and 0.02 ns), and meets
-  hold (+0.032 ns) and every other corner and mode
-  (``make timing-kit-liberty``, ``runs/kit_liberty.rst``). A chip that is
-  signed off with the release must allow for this, for example by a lower
-  ``clk_core`` frequency at the slow corner. Every failing path is a
-  single-cycle path of ``clk_core``, whose setup slack moves one for one
-  with the period, so the miss stands for a period of 7.341 ns (136.2 MHz)
-  at the slow corner. That figure is derived from the slack and was not
-  timed.
+  setup at the slow corner by 0.040 ns on 102 endpoints inside the tiles
+  (``u_mac.operand_coef_q`` the worst), while every stage of the adaptation
+  loop and every path across a tile edge pass, and meets hold (+0.037 ns)
+  and every other corner and mode (``make timing-kit-liberty``,
+  ``runs/kit_liberty.rst``). A chip that is signed off with the release
+  must allow for this, for example by a lower ``clk_core`` frequency at the
+  slow corner. Every failing path is a single-cycle path of ``clk_core``,
+  whose setup slack moves one for one with the period, so the miss stands
+  for a period of 7.183 ns (139.2 MHz) at the slow corner. That figure is
+  derived from the slack and was not timed.
 * The macro carries no metal fill, and its layers are under the kit's
   minimum densities (`Metal density and fill`_). The chip's fill covers
   them, and its effect on the macro's timing is not in the views. Estimated
   with grounded fill of the platform's shapes, it leaves the slow corner's
-  setup slack at +0.043 ns (+0.065 ns in release 1.4, -0.068 ns in
+  setup slack at +0.103 ns (+0.043 ns in release 1.5, -0.068 ns in
   release 1.2).
 
 Software bring-up

@@ -111,14 +111,17 @@ top, box blockage    global route   +0.355    0.000     -0.160  0               
 top, blockage, M3    global route   +0.298    0.000     -0.087  0                                  ``top_clock.rst``
 top, 075fdf5         sign-off FAIL  +0.517    0.000     +0.052  0         0    cells 217,576       ``top_clock.rst``
 top, df87d6f         sign-off FAIL  +0.506    0.000     +0.058  0         0    cells 216,266       ``top_clock.rst``
+both, 2213693 clean  sign-off PASS  +0.506    0.000     +0.058  0         0    cells 216,320       ``top_clock.rst``
 ===================  =============  ========  ========  ======  ========  ===  ==================  ======================
 
-The picture ``merlot_dce_place.png`` is the final top placement, drawn by
+The picture ``merlot_dce_place.png`` is the top placement of the clean
+build of release 1.6 (commits 2213693 and 9a779bd), drawn by
 ``make merlot_dce-image`` (``flow/merlot_dce/image.tcl``) and reduced to
-800 x 200 pixels with ImageMagick (``convert -resize 800x200 -colors 64``).
-``merlot_dce_route.png`` is the routed top of the clean build of release
-1.5 (commits 7ac7488 and 0c9c674), drawn by
-``make merlot_dce-route-image`` and reduced the same way.
+800 x 200 pixels with ImageMagick (``convert -resize 800x200 -colors 64``);
+the two squares at the lower corners of tiles 0 and 3 are the placement
+blockages of the combiner's box. ``merlot_dce_route.png`` is the routed top
+of the same build, drawn by ``make merlot_dce-route-image`` and reduced the
+same way.
 
 Known weaknesses
 ----------------
@@ -133,9 +136,10 @@ Known weaknesses
   clock gate, by trunk branch and, in the floor stage, by leaf), and its spread at the fast corner rose
   from 0.13 to 0.25 ns in that step. The tiles are balanced by the middle of
   their view's insertion range, not by the mean of their registers
-  (``top_clock.rst``). Until the SRAMs' clock pins were left out, the gate
-  balance aimed at one of them, so the flat clk_core skew of the build of
-  7b1b1d7 fails (0.649 ns); a build of 8c8dd93 passes (0.519 ns).
+  (``top_clock.rst``). The floor stage reads a tile's latest register from
+  that range too, and on the build of df87d6f tile 2's latest register
+  arrived 0.117 ns later in flat timing; the floor margin of 0.10 ns covers
+  it (section Combiner box over the tiles' corners).
 * The sizing round on the routed database reads its own result ahead of
   the extraction that follows it (+0.102 ns in the round, -0.285 ns after
   the route), and rebuffering there stops with RSZ-0074. The second round,
@@ -164,8 +168,9 @@ Known weaknesses
   with the kit's Liberty release (0.1.4), while sign-off, the top's own
   stages and the tile's stages from the tree on read the ORFS platform's
   copy (0.1.3). Timed flat with the release, the macro misses setup at the
-  slow corner by 0.210 ns (``kit_liberty.rst``), at A+4, at the enables of
-  feeder 1's SRAMs and on two paths inside the tiles.
+  slow corner by 0.040 ns in release 1.6 (``kit_liberty.rst``), on two
+  paths inside each tile; A+4 and feeder 1's SRAM enables, which failed
+  with it in earlier releases, pass.
 * At placement the combiner and error unit keep the 0.8 ns margin that the
   routed clock needs in every stage from A+2 to A+5, but A+1 ends at
   0.753 ns (``top_rtl_changes.rst``).
@@ -175,12 +180,13 @@ Known weaknesses
   c13cc07, against 590 in a release run, without a marker.
 * The layout carries no metal fill. The kit's density rules, run apart from
   sign-off by ``signoff/tap_tile.density.toml`` and
-  ``signoff/merlot_dce.density.toml`` on the build of c13cc07, find no layer
-  over a maximum and every metal under its minimum (Metal2 at 12.58% in the
-  tile and 11.00% at the top, against 35%), so the chip's fill must cover
+  ``signoff/merlot_dce.density.toml`` on the build of c13cc07 (the tile)
+  and of release 1.6 (the top), find no layer over a maximum and every
+  metal under its minimum (Metal2 at 12.58% in the tile and 10.93% at the
+  top, against 35%), so the chip's fill must cover
   the macro. Fill of the platform's shapes, extracted as grounded metal,
-  takes the slow corner's flat setup from +0.055 to +0.043 ns in release
-  1.5 (``fill.rst``, -0.068 ns before the ECO stage's second sizing
+  takes the slow corner's flat setup from +0.185 to +0.103 ns in release
+  1.6 (``fill.rst``, -0.068 ns before the ECO stage's second sizing
   round), and
   fill dense enough for the kit's window minimum would cost more.
 * The scan shift simulation is zero-delay and uses the typical Liberty's
@@ -223,37 +229,35 @@ Known weaknesses
   checked by the testbenches only, and the synthesized netlist is not
   compared here.
 * ABC's results move by about 0.25 ns between equivalent netlists.
-* The flow check of the continuous integration counts 43 lockup latches at
-  the top, against 42 in the builds of ``make signoff``. It places the top
-  against the tile's views from the placed tile, since no routed tile exists
-  there, so its placement and chain order differ, and one more scan hop is
-  longer than the lockup hop length (``long`` 13 against 12 in
-  ``build/merlot_dce/reports/chains.rpt``). The thread count plays no part:
-  the top placed at 4 threads against the routed tile's views of the clean
-  build of 66d73ae gave the same placement database (md5) and the same 42
-  latches as at 6 threads, and the top placed at 6 threads against CI's
-  placed-tile views gave CI's placement database and its 43.
+* The flow check of the continuous integration places the top against the
+  tile's views from the placed tile, since no routed tile exists there, so
+  its placement and chain order can differ from those of ``make signoff``.
+  In release 1.5 it counted 43 lockup latches against 42, one more scan hop
+  being longer than the lockup hop length; in release 1.6 both count 40
+  (CI's run of commit 9a779bd and the clean build). The thread count plays
+  no part: the top placed at 4 threads against the routed tile's views of
+  the clean build of 66d73ae gave the same placement database (md5) and the
+  same latches as at 6 threads.
 * The hand-off SPEF scales the nominal extraction's capacitance by 1.12 and
   0.88 as sign-off does, but keeps nominal resistance at both corners.
 * The feeder queues are held in the channels beside the SRAMs, where they
   push the combiner's box into the spine and stretch the error unit's adder
-  (``top_regions.rst``). Setup at A+1 and A+4 is met by useful skew, which
-  makes those registers the latest of the clock. The floor stage then
-  delays the earliest leaves of the top's tree, so the flat clk_core skew
-  stays under 0.6 ns with a few hundredths of a nanosecond to spare
-  (``top_clock.rst``, section Skew floor; 0.558 ns in release 1.5). A+4
-  keeps +0.055 ns in flat timing in release 1.5 (+0.085 ns in release
-  1.4). The ECO stage's second sizing round and its second pass gave A+1
-  +0.310 ns and the reset synchronizer's recovery path into tile 5
-  +0.594 ns in release 1.5, from +0.047 and +0.090 ns in release 1.2
-  (``eco_margin.rst``).
-* The strip below the tiles at the combiner's west edge is full: the first
-  pass of global routing overflows there, and its rip-up moves one net far
-  around it (a clock trunk net, a partial sum or a crossing net by turns,
-  ``top_clock.rst``, section West trunk over the north band). On the
-  layout of commit 2be1586 stage A+1 and the skew limit over every sink
-  exclude each other by 0.59 ns (section Skew over every sink against
-  stage A+1).
+  (``top_regions.rst``). Setup at A+1 is met with the combiner's capture
+  gate two balance steps late, which makes those registers among the latest
+  of the clock; A+4 takes no useful skew since commit df87d6f. The floor
+  stage then delays the earliest leaves of the top's tree, and the flat
+  clk_core skew over every sink is 0.541 ns in release 1.6
+  (``top_clock.rst``, sections Skew floor and Combiner box over the tiles'
+  corners). A+1 keeps +0.503 ns in flat timing in release 1.6.
+* The combiner's box reaches over the lower corners of tiles 0 and 3. The
+  global placer counted those parts as free and the detailed placer packed
+  their cells into the strips below, where global routing overflowed and
+  its rip-up took one net far around (a clock trunk net, a partial sum or
+  a crossing net by turns). The floorplan blocks every part of a region box
+  that meets a macro and its halo since commit 075fdf5 (``top_clock.rst``,
+  section Combiner box over the tiles' corners), which works round the
+  placer's behaviour without removing it: a region box laid over a macro
+  without that blockage would meet it again.
 * The top's placement moves with every change of its netlist, so a change
   of the RTL trades the paths that it mends for others (``top_clock.rst``,
   section Error rows in stage 1). Global placement is by wire length
@@ -264,6 +268,6 @@ Known weaknesses
   clock-tree-path arcs where a tile's clock pin is the earliest or latest
   sink. ``scripts/handoff/views.tcl`` writes the arcs again from
   ``report_clock_latency -include_internal_latency`` (fast clk_core maximum
-  1.371 ns, where the tool wrote 0.741 ns), and the view check fails on a
+  1.283 ns in release 1.6, where the tool wrote 0.653 ns), and the view check fails on a
   maximum below its minimum. A tile counts in those arcs by its view's
   insertion range, not by its registers (``doc/integration.rst``).

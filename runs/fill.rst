@@ -95,7 +95,7 @@ Release 1.5
 -----------
 
 ``make timing-fill-estimate`` on the sign-off results of the build of
-release 1.5 (``README.md``, section Targets and results of release 1.5) gave:
+release 1.5 (``README.md`` of tag ``v1.5``, section Targets and results of release 1.5) gave:
 
 =================================  ===============  ====================
 Figure                             without fill     with grounded fill
@@ -111,3 +111,26 @@ flat hold, func slow               +0.161 ns        +0.196 ns
 With fill the worst path is A+4 again, from ``u_error.stage_rows_i[64]``
 to ``u_error.error_i[17]``. Feeder 1's SRAM enable, the worst path with
 fill in release 1.4, is no longer among the three worst.
+
+Release 1.6
+-----------
+
+``make timing-fill-estimate`` on the sign-off results of the build of
+release 1.6 (``README.md``, section Targets and results) gave:
+
+=================================  ===============  ====================
+Figure                             without fill     with grounded fill
+=================================  ===============  ====================
+wire capacitance, tile (nominal)   151.729 pF       156.468 pF (+3.1%)
+wire capacitance, top (nominal)    312.112 pF       325.215 pF (+4.2%)
+flat setup, func slow              +0.185 ns        +0.103 ns
+loop A+4                           +1.506 ns        +1.449 ns
+loop A+1                           +0.503 ns        +0.461 ns
+reset synchronizer into the tiles  +0.789 ns        +0.653 ns
+flat hold, func slow               +0.179 ns        +0.236 ns
+=================================  ===============  ====================
+
+The worst path with fill is the tile's own ``u_mac.operand_coef_q``, as
+without it; at the top A+1 stays the worst stage of the loop. The top's
+totals are summed over the ``*D_NET`` lines of the sign-off run's and of
+the fill run's SPEF.

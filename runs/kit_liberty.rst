@@ -151,7 +151,7 @@ Release 1.5
 -----------
 
 ``make timing-kit-liberty`` on the sign-off results of the build of
-release 1.5 (``README.md``, section Targets and results of release 1.5), whose top keeps
+release 1.5 (``README.md`` of tag ``v1.5``, section Targets and results of release 1.5), whose top keeps
 every placement region's members inside their box
 (``top_regions.rst``, section Members inside with the tree's buffers on
 rows), and a one-off listing of every failing endpoint in the same session
@@ -184,3 +184,32 @@ the listing gives their slack to two decimals. Every failing path is a
 single-cycle path of ``clk_core``, so the miss stands for a period of
 7.341 ns (136.2 MHz), derived from the slack and not timed. The miss of
 this record stands.
+
+Release 1.6
+-----------
+
+``make timing-kit-liberty`` on the sign-off results of the build of
+release 1.6 (``README.md``, section Targets and results), whose top gives
+stage A+4 no useful skew and has A+1 and A+4 well inside the period, gave:
+
+=================================  ===================  ===================
+Figure (kit release 0.1.4)         release 1.5          release 1.6
+=================================  ===================  ===================
+flat setup, func slow              -0.198 ns            -0.040 ns
+failing endpoints, func slow       104 (TNS -1.725 ns)  102 (TNS -1.435 ns)
+flat hold, worst (func fast)       +0.032 ns            +0.037 ns
+loop A+1 (``psum_to_combiner``)    +0.093 ns            +0.272 ns
+loop A+4 (``error_register``)      -0.198 ns            +1.246 ns
+reset synchronizer into the tiles  +0.492 ns (tile 5)   +0.690 ns (tile 0)
+flat clk_core skew, slow / fast    0.569 / 0.240 ns     0.553 / 0.317 ns
+=================================  ===================  ===================
+
+Every stage of the adaptation loop and every path across a tile edge
+passes. The five worst endpoints of the slow session are
+``u_mac.operand_coef_q[13]`` in five tiles (-0.040 ns), the tile's own
+path of the listing above, and the 102 failing endpoints are as many as
+that listing's tile paths (6 x 12 + 6 x 5); they were not listed one by one
+on this build. The skew over every sink, the SRAM clock pins included,
+stays inside 0.6 ns with the kit's release as well. The miss stands for a
+period of 7.183 ns (139.2 MHz), derived from the slack and not timed. The
+miss of this record stands, inside the tile.

@@ -11,97 +11,63 @@ every tap. The tile `tap_tile` is hardened once and placed six times.
 
 ![routed top level](runs/merlot_dce_route.png)
 
-The current commit is **not signed off**. It holds a change of the
-configuration read after `hresetn` (the register copy could load a mix of
-old and reset bits when `rst_core_n` fell just before its capture edge) and
-a skew check and flow that count the four SRAM clock pins as `clk_core`
-sinks. The top laid out with this RTL misses setup at loop stage A+1 and
-the skew limit over every sink in the flow's own reports, and the sign-off
-command was not run on it to the end (see Current build). Release 1.5
-(tag `v1.5`) remains the last signed-off layout; its RTL has the copy
-fault above, and its skew figure counts registers only.
+Release 1.6 (tag `v1.6`) is signed off: one `make signoff THREADS=6` in a
+clone whose `build/` began empty gives SIGNOFF PASS for `tap_tile` and for
+`merlot_dce`, and the own checks pass (section Targets and results). Since
+release 1.5 the configuration copy after `hresetn` reads a register that no
+core reset clears (the copy could load a mix of old and reset bits when
+`rst_core_n` fell just before its capture edge), the skew check and the
+top's clock stages count the four SRAM clock pins as `clk_core` sinks, and
+the top's floorplan and clock settings changed so that loop stage A+1 and
+the skew over every sink are met together (`runs/top_clock.rst`, sections
+West trunk over the north band and Combiner box over the tiles' corners).
+The flow holds no ECO script or patch outside its stages: every change of
+the routed databases is a stage of `make tap_tile-gds` or
+`make merlot_dce-gds`.
 
-## Current build
+## Targets and results
 
-One `make signoff THREADS=6` of commit 2be1586, begun with `build/` empty
-on a new machine. The tile was rebuilt from its unchanged sources and flow,
-and the top ran from synthesis. Figures are the top flow's own
-reports at the slow corner (extracted wires, scaled by corner as sign-off
-scales them), not sign-off's. The run was stopped in the first pass of
-the ECO stage, whose reroutes had taken 83 minutes, so the second pass,
-the GDS, `signoff run` and the own checks after layout were not reached on
-this RTL, and no figure below stands for sign-off.
-
-| Item | Limit | Figure (flow, commit 2be1586) | State |
-|---|---|---|---|
-| setup after detailed route | slack not negative | -0.858 ns, A+1 (`u_tile3/psum_q[1]` into `u_combiner.sum_q[20]`) | open |
-| setup after the ECO stage's first pass | slack not negative | -0.530 ns at A+1 (`u_combiner.sum_q[3]`), sizing exhausted (RSZ-0062) | open, `signoff/pending` |
-| clk_core skew, every sink (registers of the top and all tiles, SRAM clock pins) | 0.6 ns | 0.703 ns estimated after the floor stage (tiles by their view's insertion range); SRAM pins 2.709 to 2.753 ns, inside the top registers' 2.586 to 3.192 ns | open, `signoff/pending` |
-| neighbour skew on the delay line | 0.3 ns | 0.036 ns estimated (tile 0 to tile 1) | met in the estimate |
-| global route | no overflow | 0, 14 extra rip-up iterations, -0.083 ns | met |
-| detailed route | no violation | 0 | met |
-| function checks of the sign-off command | pass | lock, design, bench 16/16, coverage 100%/100%, mutants 29/30 and 19/20 (survivors 11 and 108) | met |
-| crossings (sign-off `crossings`, on the placed top) | every crossing listed with its structure | 10 of 10 items; fails on the RTL of `v1.5` with the old waiver removed | met |
-| four-state reset check | no unknown control output, registers in force or at reset after a core reset in each hclk edge of the copy | PASS; FAIL on the RTL of `v1.5` | met |
-
-The cause of both misses is the placement of stage A+1 (`runs/top_clock.rst`,
-section Skew over every sink against stage A+1): its path takes 8.947 ns
-from a tile's clock pin on the extracted wires, so A+1 needs the capture
-clock 2.29 ns after that pin, while the skew limit with the tile's own
-insertion range allows 1.70 ns. Three attempts missed: the skew and floor
-stages counting every sink (this build), the floor stage lifting tiles
-(refused by the tiles' output slack, -0.99 to +0.21 ns), and global routing
-with Metal3 at 0.4 and the worst nets kept on their routes (A+1 -0.944 ns
-after detailed route). The global-route changes that this build needed to
-route its clock trunk at all are in `runs/top_clock.rst`, section West trunk
-over the north band.
-
-## Targets and results of release 1.5
-
-The table is that of release 1.5 (tag `v1.5`, RTL before the read-data
-change). Its skew row counts registers only, since the flat skew check of
-that release left the SRAM clock pins out. Figures come from one `make signoff THREADS=6` in a fresh clone of commit
-7ac7488 with `build/` empty, whose checkout was moved to commit 0c9c674
-before its last top stage had finished. The two commits differ in
-`flow/merlot_dce/hold.tcl` alone (the ECO stage's slew buffer) and in run
-records, and the stage runner redoes a stage when the content of its
-inputs changes, so the ECO stage and everything after it ran from 0c9c674
-and every earlier stage is the same in both. `signoff run` gives SIGNOFF
-PASS for `tap_tile` (29 checks) and for `merlot_dce` (31 checks, `record`
-included). The tile is byte for byte that of releases 1.2 to 1.4 in its
-DEF, netlist and views, and the top's routed database is that of run F in
-`runs/top_regions.rst`.
-Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and the fast
-corner (1.32 V, -40 C) with minimum RC, 5% derate and the specification's
-uncertainties, on extracted parasitics.
+Figures come from one `make signoff THREADS=6` in a clone of commit
+2213693 whose `build/` began empty, with its checkout moved to commit
+9a779bd while the tile was being routed. The two commits differ in run
+records, documents, `runs/signoff.csv` and `signoff/pending`, none of which
+a stage reads. `signoff run` gives SIGNOFF PASS for `tap_tile` (29 checks)
+and for `merlot_dce` (31 checks, `record` included). `runs/signoff.csv` was
+written by a `--record` run on the layout of commit df87d6f, whose flow differs
+from this one's in the skew floor stage's margin alone (`runs/top_clock.rst`).
+The tile is byte for byte that of releases 1.2 to 1.5 in its DEF and
+netlist. Sign-off times the slow corner (1.08 V, 125 C) with maximum RC and
+the fast corner (1.32 V, -40 C) with minimum RC, 5% derate and the
+specification's uncertainties, on extracted parasitics.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
 | setup, every mode and corner, tile | slack not negative | +0.181 ns func slow, +18.0 ns shift | `signoff run signoff/tap_tile.toml` | met |
 | hold, every mode and corner, tile | slack not negative | +0.033 ns (fast) | same | met |
-| setup, top (tiles by their Liberty) | slack not negative | +0.055 ns func slow (A+4, `u_error.error_i`), +0.694 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
-| hold, top | slack not negative | +0.052 ns (fast), +0.161 ns (slow) | same | met |
-| port-register skew, top | 0.5 ns | 0.092 ns (clk_core), 0.064 ns (hclk) | same | met |
+| setup, top (tiles by their Liberty) | slack not negative | +0.506 ns func slow (`u_feeder1.write_address[0]` into an SRAM's `A_MEN`), +1.946 ns shift slow | `signoff run signoff/merlot_dce.toml` | met |
+| hold, top | slack not negative | +0.058 ns (fast), +0.179 ns (slow) | same | met |
+| port-register skew, top | 0.5 ns (clk_core), 0.6 ns (hclk) | 0.315 ns (clk_core, the capture gate's `u_combiner.sum_q` feeding `scan_out[6]`), 0.075 ns (hclk), slow | same | met |
 | slew, capacitance, fanout | 1.0 ns, Liberty limits, 8 | no pin over, both modes | sign-off `electrical` | met |
-| flat setup and hold across both levels | slack not negative | setup +0.055 ns func slow, hold +0.052 ns fast, +0.161 ns slow | `make timing-flat` | met |
-| clk_core skew, registers of the top and all tiles | 0.6 ns | 0.558 ns slow, 0.349 ns typical, 0.233 ns fast; hclk 0.120 ns (the SRAM clock pins not counted, their spread not recorded) | `make timing-skew` of that release | met for registers |
-| neighbour skew on the delay line | 0.3 ns | 0.188 ns slow (tile 1 to tile 2, launch later) | `make timing-skew` | met |
-| adaptation loop, worst stage | slack not negative | +0.055 ns at A+4 (error register), +0.310 ns at A+1; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
+| flat setup and hold across both levels | slack not negative | setup +0.185 ns func slow, hold +0.058 ns fast, +0.179 ns slow | `make timing-flat` | met |
+| clk_core skew, every sink (registers of the top and all tiles, SRAM clock pins) | 0.6 ns | 0.541 ns slow, 0.399 ns typical, 0.307 ns fast (from `u_sequencer.cmd_update` at 2.520 ns to a register of tile 2 at 3.061 ns, slow); hclk 0.139 ns | `make timing-skew` | met |
+| neighbour skew on the delay line | 0.3 ns | 0.182 ns slow (tile 0 to tile 1, capture later) | `make timing-skew` | met |
+| adaptation loop, worst stage | slack not negative | +0.503 ns at A+1 (partial sums into the combiner), +1.506 ns at A+4; every stage in `doc/loop_slack.rst` | `make timing-loop`, `make timing-loop-table` | met |
 | adaptation loop length | at most 12 cycles | 9 cycles in steady traffic, 12 for a late pair | RTL assertion, bench `test=phase` | closed on RTL |
 | output rate | one every 28 cycles | 28 | bench `test=workload`, sign-off figure | closed |
-| IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.109% | sign-off `ir` | met |
-| current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 22.0% of the limit (Metal1 rails) | `make power-density` | met |
+| IR drop | tile 1.0%, top 2.0% | tile 0.066%, top 0.097% | sign-off `ir` | met |
+| current density, every strap and via | DC limits of the technology LEF | tile 9.8%, top 20.2% of the limit (Metal1 rails) | `make power-density` | met |
 | DRC, LVS | no violation | 0 and clean at both levels | sign-off `drc`, `lvs` | met |
 | antennas | no violation | 0 at both levels; the kit's KLayout deck on the merged GDS and its stricter copy (not judged) 0 markers at both levels (`runs/README.rst`) | sign-off `antenna`, `make antenna-deck` | met |
 | equivalence, RTL against netlist | every register and port matched | pass at both levels | sign-off `equiv`, `rtl` | met |
-| scan shift through every chain | every bit arrives | tile 1 chain of 1,740; top 8 chains (6 x 1,741, 887, 239) with 41 lockup latches, sum 11,572 | `make tap_tile-scan-shift merlot_dce-scan-shift` | met |
+| clock domain crossings | every crossing listed with its structure | 10 of 10 items at the top; the configuration and tap read data cross as held registers under the handshake | sign-off `crossings` | met |
+| scan shift through every chain | every bit arrives | tile 1 chain of 1,740; top 8 chains (6 x 1,741, 940, 239) with 40 lockup latches, sum 11,625 | `make tap_tile-scan-shift merlot_dce-scan-shift` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` | met |
-| mutants | 85% of 30, 70% of 20 | top 29/30 and 20/20 (29/30 and 19/20 on the current RTL, survivor 108 proved as before); tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
-| four-state reset check | no unknown control output | PASS | `make xcheck` | met |
+| mutants | 85% of 30, 70% of 20 | top 29/30 and 19/20 (survivors 11 and 108; 108, the former 107, is proved equivalent under the tile's port rules, `runs/coverage.rst`); tile 27/30 and 19/20 with the tile bench `tb/tile_tb.sv`, an extra bench that a release run does not count (27/30 and 17/20 from the top's bench alone); the tile's survivors 6, 10, 17 and 94 are proved equivalent under its port rules by `tb/proofs/tile_mutants.sh`, and the tile bench catches 99 and 109 | sign-off `mutants` | met |
+| four-state reset check | no unknown control output; registers in force or at reset after a core reset in each hclk edge of the copy | PASS (FAIL on the RTL of release 1.5) | `make xcheck` | met |
 | arithmetic units | each multiplier and adder unit equal to its arithmetic | 85 instances in 15 parameter sets: Booth rows and squares exhaustive, adders proved (trees level by level) | `make arith` | met |
 | outline | 4:1, tile at 58% | die 4052.16 x 1013.04 um (4,105,000 um2), tile 544.32 x 786.24 um (427,966 um2) | sign-off `goals` | met |
-| cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,739; synthesized 16,941 a tile and 7,909 top; placed 19,574 a tile and 13,527 top | sign-off figures | recorded |
-| power, workload | none set | 77.0 mW at the typical corner: six tiles 72.4 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; split by group: clock tree 34.6%, registers 30.5%, logic 34.8%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
+| cells | about 94,000 (estimate) | sign-off figure `all_levels_cells` 101,826; synthesized 16,941 a tile and 7,990 top; placed 19,574 a tile and 13,606 top | sign-off figures | recorded |
+| power, workload | none set | 77.1 mW at the typical corner: six tiles 72.4 mW (each counted with its own run's 12.07 mW), top's own cells and SRAMs 4.6 mW; split by group: clock tree 34.7%, registers 30.5%, logic 34.7%, SRAMs 0.2% (`runs/power.rst`) | sign-off `power`, `make power-breakdown` | recorded |
 
 ## Closed and open
 
@@ -112,64 +78,48 @@ tile's ports, constraints for both modes and levels, and the flow of both
 levels from ORFS synthesis through scan stitching with lockup latches,
 clock trees (the top's a trunk designed from the floorplan), routing, hold,
 skew and slew ECO stages, antenna repair, fill, GDS and hand-off views.
-In release 1.5 both levels pass `signoff run --release`, and flat timing
-across both levels, loop slack, scan shift through every chain, current
-density, the kit's antenna deck on the merged GDS and the proofs of the
-arithmetic units pass. The copy of the configuration after `hresetn` now
-reads a register that no core reset clears, and the four-state check and
-the sign-off crossing check show the fault on the RTL of release 1.5
-(`runs/top_rtl_changes.rst`, section Configuration read data through a
-core reset).
-
-Open at the current commit, listed in `signoff/pending`: setup at loop
-stage A+1 and the clk_core skew over every sink, on the layout of this RTL
-(see Current build). The tile is unaffected. The flat clk_core skew over
-registers, which four attempts had left open at 0.635 ns, was met in
-releases 1.1 to 1.5 by the skew floor stage (`runs/top_clock.rst`, section
-Skew floor).
+In release 1.6 both levels pass `signoff run --release`, and flat timing
+across both levels, the clock skew over every `clk_core` sink, loop slack,
+scan shift through every chain, current density, the kit's antenna deck on
+the merged GDS and the proofs of the arithmetic units pass. The copy of the
+configuration after `hresetn` reads a register that no core reset clears;
+the four-state check and the sign-off crossing check show the fault on the
+RTL of release 1.5 (`runs/top_rtl_changes.rst`, section Configuration read
+data through a core reset). `signoff/pending` is empty.
 
 Open against a model that sign-off does not read: sign-off and the flow
 time the standard cells with the ORFS platform's copy of the kit's Liberty
 (revision 0.1.3). The kit's own release (0.1.4) gives every input pin a
 capacitance range whose upper end lies about 10% higher, and timed flat
-with it the macro misses setup at the slow corner by 0.198 ns on 104
-endpoints (loop stage A+4 at the top, and two paths inside each tile by
-0.040 and 0.02 ns), while hold and every other corner pass
-(`make timing-kit-liberty`, `runs/kit_liberty.rst`; -0.210 ns on 106
-endpoints in release 1.4, where feeder 1's SRAM enables failed as well,
--0.225 ns on 143 in release 1.2). All of them are single-cycle paths of
-`clk_core`, so the miss stands for a period of 7.341 ns (136.2 MHz),
-derived from the slack and not timed. A parallel-prefix adder at A+4,
-tried against this gap, made the top's placement lose A+1 and was not kept
-(`runs/top_regions.rst`, section Prefix adder on the flow of release 1.2).
-The ECO stage's sizing does not reach further at A+4 either, because the
-rows around the error unit are full. Its second pass mends the path that
-sign-off's Liberty finds worst there, while with the kit's release the
-path with the opposite edges takes its place at the same slack. Sizing
-kept in place and free sites beside the loop's logic at placement both
-ended worse than the released flow (`runs/eco_margin.rst`, sections Room
-around the error unit and Second pass on the extraction). A carry-select
-adder for the error register's sum, which added 1.09 ns to A+4 in a
-synthesis of the error unit alone (an estimate), was lost in the top's
-placement and was not kept (`runs/top_regions.rst`, section Carry-select
-adder at A+4 on the flow of release 1.4).
+with it the macro misses setup at the slow corner by 0.040 ns on 102
+endpoints, as many as the tile's own paths of release 1.5's listing (into
+`u_mac.operand_coef_q` and the tap write), with `u_mac.operand_coef_q` the
+worst in each tile, while every stage of the adaptation loop, every path across a tile
+edge, hold and every other corner pass (`make timing-kit-liberty`,
+`runs/kit_liberty.rst`; -0.198 ns on 104 endpoints in release 1.5, where
+loop stage A+4 at the top failed as well). All of them are single-cycle
+paths of `clk_core`, so the miss stands for a period of 7.183 ns
+(139.2 MHz), derived from the slack and not timed. The tile is unchanged
+since release 1.2, and its own flow was not run with the kit's release.
 
-Closed in the top's flow since release 1.5: when one member of a
-placement region straddles the left edge of its box, the detailed placer
-packs the whole region toward the box's corners, as it did feeder 1 of
-release 1.4. The flow now moves every member inside its box before each
-legalization, puts the tree's balance buffers on the row nearest to their
-loads, routes the trunk's spine net on the default rule and lets the floor
-stage lift leaves that carry the tree builder's dummy loads
-(`runs/top_regions.rst`, section Members inside with the tree's buffers on
-rows). The placer's fault itself remains, worked round by that step.
+Closed in the top's flow: when one member of a placement region straddles
+the left edge of its box, the detailed placer packs the whole region
+toward the box's corners, as it did feeder 1 of release 1.4; the flow moves
+every member inside its box before each legalization (release 1.5,
+`runs/top_regions.rst`, section Members inside with the tree's buffers on
+rows). Where a region's box reaches over a macro, the global placer spreads
+members over the macro and the detailed placer packs them into the rows
+beside it; the floorplan blocks those parts of the box (release 1.6,
+`runs/top_clock.rst`, section Combiner box over the tiles' corners). The
+placer's faults themselves remain, worked round by these steps.
 
 Left to the chip: the layout carries no metal fill, so the kit's density
 rules, run by `signoff/tap_tile.density.toml` and
 `signoff/merlot_dce.density.toml`, fail on every metal's minimum while no
 layer is over a maximum. The platform's fill shapes, extracted as grounded
-metal, take the slow corner's flat setup from +0.055 to +0.043 ns
-(`make timing-fill-estimate`, `runs/fill.rst`; +0.065 ns in release 1.4,
+metal, take the slow corner's flat setup from +0.185 to +0.103 ns, on the
+tile's own path, and loop stage A+1 from +0.503 to +0.461 ns
+(`make timing-fill-estimate`, `runs/fill.rst`; +0.043 ns in release 1.5,
 -0.068 ns in release 1.2).
 That fill leaves Metal2 to Metal4 under the kit's 25% window minimum
 inside the tiles, and a denser fill was not timed.
@@ -182,33 +132,38 @@ and `scripts/handoff/views.tcl` writes them again because
 `write_timing_model` leaves that tree out. Other known weaknesses, the
 surviving mutants among them, are listed in `runs/README.rst`.
 
-## Release 1.5
+## Release 1.6
 
-`v1.5` holds the RTL, both testbenches and the reference model, the
+`v1.6` holds the RTL, both testbenches and the reference model, the
 constraints, the flow, the sign-off configurations and limits, the own
 checks, the documents and the run records. The views (GDS with tiles and
 SRAMs merged, LEF abstract, Liberty at the slow and fast corners, netlist,
 SPEF per corner, SDC per mode) are rebuilt by `make signoff` and
 `make handoff` into `build/handoff`, and are not committed. `v1.1` added
-the skew floor stage of the top's flow, which closes the flat clk_core
-skew, `v1.2` added own checks and analyses, `v1.3` the second sizing
-round of the top's ECO stage and `v1.4` a second pass of that stage.
-`v1.5` keeps the members of the top's placement regions inside their
-boxes, with the clock stages that this needs, and buffers a wire that
-misses the slew limit after the ECO stage's sizing, so the top's database
-and views differ from those of `v1.4`. The RTL and the tile are unchanged.
+the skew floor stage of the top's flow, `v1.2` own checks and analyses,
+`v1.3` the second sizing round of the top's ECO stage, `v1.4` a second
+pass of that stage and `v1.5` kept the members of the top's placement
+regions inside their boxes (tag `v1.5` on commit 279ebe8). `v1.6` changes
+the RTL of the configuration read (a held read-data register in
+`core_access`), counts the SRAM clock pins in the skew check and in the
+top's clock stages, feeds the trunk's west node over the north band, blocks
+the parts of region boxes that lie over a macro, gives the error gate no
+useful skew and the capture gate two steps, and raises the floor stage's
+margin, so the top's netlist, database and views differ from those of
+`v1.5`. The tile is unchanged.
 
-| Level | `make signoff` (clean build, commits 7ac7488 and 0c9c674) | `signoff run --release` on that build |
+| Level | `make signoff` (clean build, commits 2213693 and 9a779bd) | `signoff run --release` on that build |
 |---|---|---|
-| `tap_tile` | SIGNOFF PASS, 29 checks | PASS |
-| `merlot_dce` | SIGNOFF PASS, 31 checks | PASS |
+| `tap_tile` | SIGNOFF PASS, 29 checks | PASS (29 checks) |
+| `merlot_dce` | SIGNOFF PASS, 31 checks | PASS (31 checks) |
 
-Own checks on the same build: flat setup +0.055 ns and hold +0.052 ns,
-clk_core skew 0.558 ns slow, 0.349 ns typical and 0.233 ns fast, loop worst
-stage +0.055 ns (A+4), scan shift 8 chains of 11,572 flip-flops, current
-density 22.0% (top) and 9.8% (tile) of the limit, the kit's antenna deck
-and its stricter copy without a marker at both levels, hand-off view check:
-pass.
+Own checks on the same build: flat setup +0.185 ns and hold +0.058 ns,
+clk_core skew over every sink 0.541 ns slow, 0.399 ns typical and
+0.307 ns fast, loop worst stage +0.503 ns (A+1), scan shift 8 chains of
+11,625 flip-flops, current density 20.2% (top) and 9.8% (tile) of the
+limit, the kit's antenna deck and its stricter copy without a marker at
+both levels, hand-off view check: pass, timing self-test (every planted
+fault caught, the late SRAM clock pin among them).
 
 Not judged by the release runs, as their notes say: the kit's extra DRC
 rules, which a release run of more than 10,000 cells leaves out at both
