@@ -163,7 +163,9 @@ clk_core skew over every sink 0.541 ns slow, 0.399 ns typical and
 11,625 flip-flops, current density 20.2% (top) and 9.8% (tile) of the
 limit, the kit's antenna deck and its stricter copy without a marker at
 both levels, hand-off view check: pass, timing self-test (every planted
-fault caught, the late SRAM clock pin among them).
+fault caught, the late SRAM clock pin among them), floorplan and chain
+checks (`make merlot_dce-check tap_tile-check` on the same databases):
+pass.
 
 Not judged by the release runs, as their notes say: the kit's extra DRC
 rules, which a release run of more than 10,000 cells leaves out at both
