@@ -363,7 +363,9 @@ stage of the top's flow delays the earliest leaves of its tree after
 routing (``runs/top_clock.rst``, sections Skew floor and Combiner box over
 the tiles' corners). The stage reads each tile by its view's insertion
 range, which fell 0.117 ns short of the flat arrival of tile 2's latest
-register on the build of df87d6f, and its margin of 0.10 ns covers that.
+register on the build of df87d6f, so that the stage's latest sink (a top
+register) lay 0.045 ns before flat timing's. Its margin of 0.10 ns covers
+that, and the flat spread of release 1.6 keeps 0.059 ns under the limit.
 A+1 keeps +0.503 ns in flat timing, and the reset synchronizer's
 recovery path into the tiles +0.789 ns.
 

@@ -138,8 +138,10 @@ Known weaknesses
   their view's insertion range, not by the mean of their registers
   (``top_clock.rst``). The floor stage reads a tile's latest register from
   that range too, and on the build of df87d6f tile 2's latest register
-  arrived 0.117 ns later in flat timing; the floor margin of 0.10 ns covers
-  it (section Combiner box over the tiles' corners).
+  arrived 0.117 ns later in flat timing, 0.045 ns after the stage's latest
+  sink; the floor margin of 0.10 ns covers that, and the flat spread of
+  release 1.6 keeps 0.059 ns under the limit (section Combiner box over
+  the tiles' corners).
 * The sizing round on the routed database reads its own result ahead of
   the extraction that follows it (+0.102 ns in the round, -0.285 ns after
   the route), and rebuffering there stops with RSZ-0074. The second round,
