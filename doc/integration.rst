@@ -351,10 +351,7 @@ slack as recorded, stage by stage at both corners, is in
 Open items
 ----------
 
-No target of the specification is open in release 1.6. Its RTL reads the
-configuration copy after ``hresetn`` from a register that no core reset
-clears, where the RTL of release 1.5 could load a mix of old and reset bits
-when ``rst_core_n`` fell in the two ``hclk`` cycles before the copy landed.
+No target of the specification is open in release 1.6.
 
 The flat ``clk_core`` skew over every sink, the four SRAM clock pins
 included, is 0.541 ns at the slow corner. The combiner's capture gate,

@@ -249,9 +249,11 @@ any access while ``hresetn``           No transfer is accepted, and ``hreadyout`
 is asserted                            stays high. One in flight in the core is
                                        completed there, and the hclk side waits for
                                        the core to go idle before the next.
-a transfer in the first cycle after    Accepted. Its data phase waits for the copy
-``hresetn`` is released                of the core's configuration, then completes
-                                       with the copied registers. With the core in
+a transfer in the first cycle after    Accepted. A transfer of wrong size or
+``hresetn`` is released                alignment gets its ERROR at once. Any other
+                                       waits in its data phase for the copy of the
+                                       core's configuration, then completes with the
+                                       copied registers. With the core in
                                        reset an access to the core gets ERROR and a
                                        register access completes with the reset
                                        values.

@@ -392,8 +392,9 @@ leaves reset at the second rising edge of ``clk_core`` after the pin rises
 (in scan mode at once, see `Scan`_). AHB-Lite releases
 ``hresetn`` synchronously to ``hclk``, so the hclk side takes the pin without
 a synchronizer and accepts a transfer in the first cycle after the release.
-Such a transfer waits in its data phase until the copy described below has
-finished, so that it sees the configuration in force.
+Such a transfer of valid size and alignment waits in its data phase until
+the copy described below has finished, so that it sees the configuration in
+force.
 
 ========================  ===============================================================
 Event                     Behaviour

@@ -15,15 +15,13 @@ Release 1.6 (tag `v1.6`) is signed off: one `make signoff THREADS=6` in a
 clone whose `build/` began empty gives SIGNOFF PASS for `tap_tile` and for
 `merlot_dce`, and the own checks pass (section Targets and results). Since
 release 1.5 the configuration copy after `hresetn` reads a register that no
-core reset clears (the copy could load a mix of old and reset bits when
-`rst_core_n` fell just before its capture edge), the skew check and the
-top's clock stages count the four SRAM clock pins as `clk_core` sinks, and
-the top's floorplan and clock settings changed so that loop stage A+1 and
-the skew over every sink are met together (`runs/top_clock.rst`, sections
-West trunk over the north band and Combiner box over the tiles' corners).
-The flow holds no ECO script or patch outside its stages: every change of
-the routed databases is a stage of `make tap_tile-gds` or
-`make merlot_dce-gds`.
+core reset clears, the skew check and the top's clock stages count the four
+SRAM clock pins as `clk_core` sinks, and the top's floorplan and clock
+settings changed so that loop stage A+1 and the skew over every sink are met
+together (`runs/top_clock.rst`, sections West trunk over the north band and
+Combiner box over the tiles' corners). The flow holds no ECO script or patch
+outside its stages: every change of the routed databases is a stage of
+`make tap_tile-gds` or `make merlot_dce-gds`.
 
 ## Targets and results
 
