@@ -191,6 +191,13 @@ Known weaknesses
   1.6 (``fill.rst``, -0.068 ns before the ECO stage's second sizing
   round), and
   fill dense enough for the kit's window minimum would cost more.
+* The top's bench checks that its transfers of wrong size or alignment
+  get ERROR, but not the wait states before it (``tb/merlot_tb.sv``,
+  transfers that never reach the core), and issues none in the first cycle
+  after ``hresetn``. No test checks that such a transfer gets its ERROR
+  with no wait state before it, also while the copy of the core's
+  configuration runs (interface manual, AHB-Lite slave and Requests that
+  meet).
 * The scan shift simulation is zero-delay and uses the typical Liberty's
   functions, so shift timing is left to static timing.
 * The current-density check judges straps and vias, not segments into cell
